@@ -54,6 +54,7 @@ module das_addr_gen
     logic [POSITION_BITS-1:0] position_x;
     logic [POSITION_BITS-1:0] position_y;
     logic [7:0]               weight;
+    logic [LEVELS-1:0]        select;
   } point_position_t;
 
   logic [AXES-1:0][LEVELS-1:0][10:0]               size;
@@ -63,6 +64,7 @@ module das_addr_gen
 
   point_fields_t [HEADS-1:0]   stage1_fields;
   point_fields_t [HEADS-1:0]   stage2_fields;
+  logic [HEADS-1:0][LEVELS-1:0] stage2_select;
   point_position_t [HEADS-1:0] stage3_position;
   logic [2:0]                  stage_valid;
   logic [2:0]                  stage_pad;
@@ -71,7 +73,7 @@ module das_addr_gen
   assign size[0] = cfg_width;
   assign size[1] = cfg_height;
 
-  // A real beat is taken at most every second cycle, so the shared adder never sees the odd
+  // A real beat is taken at most every second cycle, so the shared adder never needs the odd
   // product of one beat and the even product of the next in the same cycle.
   assign take_real = in_valid & !in_pad;
   assign finish_odd = stage_valid[0] & !stage_pad[0];
@@ -85,9 +87,7 @@ module das_addr_gen
       logic [5:0][PRODUCT_BITS-1:0]  level1;
       logic [3:0][PRODUCT_BITS-1:0]  level2;
       logic [1:0][PRODUCT_BITS-1:0]  level3;
-      logic [1:0][PRODUCT_BITS-1:0]  even_rows;
-      logic [1:0][PRODUCT_BITS-1:0]  odd_rows;
-      logic [1:0][PRODUCT_BITS-1:0]  addend;
+      logic [1:0][PRODUCT_BITS-1:0]  rows;
       logic [PRODUCT_BITS-1:0]       product;
       logic [SCALED_BITS-1:0]        scaled_even;
       logic [SCALED_BITS-1:0]        scaled_odd;
@@ -136,21 +136,16 @@ module das_addr_gen
         .carry (level3[1])
       );
 
+      // The rows register holds the even level from the cycle the beat arrives until it is
+      // taken, and the odd level for the cycle after.
       always_ff @(posedge clk) begin
-        if (head_fresh) begin
-          even_rows <= level3;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (take_real) begin
-          odd_rows <= level3;
+        if (head_fresh | take_real) begin
+          rows <= level3;
         end
       end
 
       // final add: the even level in the cycle the beat is taken, the odd level one cycle later
-      assign addend = finish_odd ? odd_rows : even_rows;
-      assign product = addend[0] + addend[1];
+      assign product = rows[0] + rows[1];
 
       always_ff @(posedge clk) begin
         if (take_real) begin
@@ -175,24 +170,50 @@ module das_addr_gen
     end
   end
 
+  // The level is decoded a stage early, so stages 3 and 4 select with a plain AND-OR.
   always_ff @(posedge clk) begin
     if (stage_valid[0]) begin
       stage2_fields <= stage1_fields;
+      for (int h = 0; h < HEADS; h++) begin
+        stage2_select[h] <= LEVELS'(1) << stage1_fields[h].level;
+      end
     end
   end
 
   // stage 3: scaled reference of the point's level plus the offset
   for (genvar h = 0; h < HEADS; h++) begin : g_position
-    logic [1:0] level;
+    logic [AXES-1:0][SCALED_BITS-1:0]   selected;
+    logic [AXES-1:0][POSITION_BITS-1:0] position;
 
-    assign level = stage2_fields[h].level;
+    always_comb begin
+      selected = '0;
+      for (int a = 0; a < AXES; a++) begin
+        for (int l = 0; l < LEVELS; l++) begin
+          selected[a] = selected[a] | (scaled[a][l] & {SCALED_BITS{stage2_select[h][l]}});
+        end
+      end
+    end
+
+    // This stage holds the block's tightest path, so the adds are explicit prefix adders.
+    das_prefix_adder #(.WIDTH(POSITION_BITS)) u_add_x (
+      .a   (POSITION_BITS'($signed(selected[0]))),
+      .b   (POSITION_BITS'($signed(stage2_fields[h].offset_x))),
+      .sum (position[0])
+    );
+
+    das_prefix_adder #(.WIDTH(POSITION_BITS)) u_add_y (
+      .a   (POSITION_BITS'($signed(selected[1]))),
+      .b   (POSITION_BITS'($signed(stage2_fields[h].offset_y))),
+      .sum (position[1])
+    );
 
     always_ff @(posedge clk) begin
       if (stage_valid[1]) begin
-        stage3_position[h].level <= level;
+        stage3_position[h].level <= stage2_fields[h].level;
         stage3_position[h].weight <= stage2_fields[h].weight;
-        stage3_position[h].position_x <= POSITION_BITS'($signed(scaled[0][level])) + POSITION_BITS'($signed(stage2_fields[h].offset_x));
-        stage3_position[h].position_y <= POSITION_BITS'($signed(scaled[1][level])) + POSITION_BITS'($signed(stage2_fields[h].offset_y));
+        stage3_position[h].select <= stage2_select[h];
+        stage3_position[h].position_x <= position[0];
+        stage3_position[h].position_y <= position[1];
       end
     end
   end
@@ -202,6 +223,8 @@ module das_addr_gen
     logic [1:0]  level;
     logic [13:0] x0;
     logic [13:0] y0;
+    logic [10:0] width;
+    logic [10:0] height;
     logic [14:0] beyond_x;
     logic [14:0] beyond_y;
     logic [1:0]  inside_x;
@@ -212,10 +235,20 @@ module das_addr_gen
     assign x0 = stage3_position[h].position_x[POSITION_BITS-1:6];
     assign y0 = stage3_position[h].position_y[POSITION_BITS-1:6];
 
+    // map size of the point's level
+    always_comb begin
+      width = '0;
+      height = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        width = width | (cfg_width[l] & {11{stage3_position[h].select[l]}});
+        height = height | (cfg_height[l] & {11{stage3_position[h].select[l]}});
+      end
+    end
+
     // One subtraction gives both bounds: x0 < W when x0 - W is negative, and x0 < W - 1 when
     // it is also not -1. Corner dx = 0 needs 0 <= x0 < W, corner dx = 1 needs -1 <= x0 < W - 1.
-    assign beyond_x = {x0[13], x0} - {4'b0000, cfg_width[level]};
-    assign beyond_y = {y0[13], y0} - {4'b0000, cfg_height[level]};
+    assign beyond_x = {x0[13], x0} - {4'b0000, width};
+    assign beyond_y = {y0[13], y0} - {4'b0000, height};
     assign inside_x[0] = !x0[13] & beyond_x[14];
     assign inside_x[1] = (!x0[13] | (&x0)) & beyond_x[14] & !(&beyond_x);
     assign inside_y[0] = !y0[13] & beyond_y[14];

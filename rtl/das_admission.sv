@@ -49,6 +49,7 @@ module das_admission
 );
 
   logic                  last_beat;
+  logic [BEAT_BITS-1:0]  final_beat;
   logic                  stage_free;
   logic                  after_install;
   logic                  take_replay;
@@ -56,14 +57,15 @@ module das_admission
   logic                  admit;
   point_record_t         record;
   logic [1:0]            parity;
-  logic [8:0]            x_even;
-  logic [8:0]            y_even;
+  logic [2:0]            x_even;
+  logic [2:0]            y_even;
   line_t [BANKS-1:0]     corner_line;
   logic [BANKS-1:0]      point_lookup;
   op_t                   next;
 
   // stage occupancy
-  assign last_beat = (stage.kind == OP_INSTALL) ? (stage.beat == BEAT_BITS'(INSTALL_BEATS - 1)) : (stage.beat == BEAT_BITS'(BEATS - 1));
+  // The last beat is flagged a cycle ahead, so that every admission decision starts at a flop.
+  assign final_beat = (stage.kind == OP_INSTALL) ? BEAT_BITS'(INSTALL_BEATS - 1) : BEAT_BITS'(BEATS - 1);
   assign stage_free = !stage_valid || last_beat;
   assign after_install = stage_valid && stage.kind == OP_INSTALL && last_beat;
 
@@ -91,18 +93,19 @@ module das_admission
   // corner steering
   // Bank b holds corner b ^ {y0[0], x0[0]}. In banks with an even coordinate the corner is at
   // x0 or x0 + 1, whichever is even, so x[9:1] is x0[9:1] + x0[0] there and x0[9:1] elsewhere.
+  // Only the set bits are formed here, with a 3-bit add; the tags follow in the next cycle.
   assign parity = {record.y0[0], record.x0[0]};
-  assign x_even = record.x0[9:1] + 9'(record.x0[0]);
-  assign y_even = record.y0[9:1] + 9'(record.y0[0]);
+  assign x_even = record.x0[3:1] + 3'(record.x0[0]);
+  assign y_even = record.y0[3:1] + 3'(record.y0[0]);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [8:0] x_high;
-    logic [8:0] y_high;
+    logic [2:0] x_set;
+    logic [2:0] y_set;
 
-    assign x_high = (b % 2 == 1) ? record.x0[9:1] : x_even;
-    assign y_high = (b / 2 == 1) ? record.y0[9:1] : y_even;
-    assign corner_line[b].set = {y_high[2:0], x_high[2:0]};
-    assign corner_line[b].tag = {record.level, y_high[8:3], x_high[8:3]};
+    assign x_set = (b % 2 == 1) ? record.x0[3:1] : x_even;
+    assign y_set = (b / 2 == 1) ? record.y0[3:1] : y_even;
+    assign corner_line[b].set = {y_set, x_set};
+    assign corner_line[b].tag = '0;
     assign point_lookup[b] = point.mask[2'(b) ^ parity];
   end
 
@@ -115,6 +118,9 @@ module das_admission
     next.fx = record.fx;
     next.fy = record.fy;
     next.weight = record.weight;
+    next.level = record.level;
+    next.y0 = record.y0;
+    next.x0 = record.x0;
     next.line = install_valid ? {BANKS{install_line}} : corner_line;
     next.bank = take_install ? install_bank : candidate_bank;
     next.mshr = take_install ? install_mshr : candidate_mshr;
@@ -148,11 +154,15 @@ module das_admission
     end
   end
 
+  // A free stage loads the next operation whether or not it is admitted, so the decision drives
+  // only the valid bit and the kind of the operation.
   always_ff @(posedge clk) begin
-    if (admit) begin
+    if (stage_free) begin
       stage <= next;
+      last_beat <= 1'b0;
     end else begin
       stage.beat <= stage.beat + 1'b1;
+      last_beat <= stage.beat + 1'b1 == final_beat;
     end
   end
 

@@ -11,9 +11,10 @@ module das_bank
   input  logic                  rst_n,
   input  logic                  flush,
 
-  // stage 1: tag read
+  // stage 1: tag read, and the set's valid and LRU bits of the operation in stage 1
   input  logic                  tag_read,
   input  logic [SET_BITS-1:0]   tag_read_set,
+  input  logic [SET_BITS-1:0]   state_set,
 
   // stage 2: lookup or install in this bank
   input  logic                  lookup,
@@ -52,6 +53,7 @@ module das_bank
 
   logic [WAYS-1:0]            set_valid;
   logic                       set_lru;
+  logic                       touch_here;
   logic [WAYS-1:0]            way_hit;
   logic                       victim;
   logic [2*TAG_BITS-1:0]      merged;
@@ -60,9 +62,17 @@ module das_bank
   logic                       half;
   logic                       word_start;
 
+  // valid and LRU bits of the set, read a cycle ahead
+  // A hit in stage 3 updates the LRU bit at the end of this cycle, so it is forwarded. Valid bits
+  // change only with an install's tag write, which no lookup or install meets in stage 1.
+  assign touch_here = touch && data_address[SET_BITS+1:2] == state_set;
+
+  always_ff @(posedge clk) begin
+    set_valid <= valid[state_set];
+    set_lru <= touch_here ? !data_address[1] : lru[state_set];
+  end
+
   // tag compare
-  assign set_valid = valid[line.set];
-  assign set_lru = lru[line.set];
   assign way_hit[0] = set_valid[0] && tag_rdata[TAG_BITS-1:0] == line.tag;
   assign way_hit[1] = set_valid[1] && tag_rdata[2*TAG_BITS-1:TAG_BITS] == line.tag;
 

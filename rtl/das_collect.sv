@@ -163,8 +163,11 @@ module das_collect
     end
 
     if (c == COLUMNS - 1) begin : g_last
+      // TLAST has a reset of its own, so the port shows no unknown level before the first result.
       always_ff @(posedge clk) begin
-        if (take_west | insert_even | insert_odd) begin
+        if (!rst_n) begin
+          last <= 1'b0;
+        end else if (take_west | insert_even | insert_odd) begin
           last <= insert_odd;
         end
       end

@@ -69,6 +69,7 @@ module das_head
   point_record_t            candidate_record;
   logic                     complete;
   logic [MSHRS-1:0]         waited;
+  logic [MSHRS-1:0]         replaying;
 
   // MSHRs
   logic                     mshr_busy;
@@ -88,6 +89,7 @@ module das_head
   // pipeline
   logic                     stage1_valid;
   op_t                      stage1;
+  op_t                      stage1_tagged;
   logic                     stage2_valid;
   op_t                      stage2;
   logic                     stage3_valid;
@@ -111,6 +113,7 @@ module das_head
   logic [BANKS-1:0]         bank_lookup;
   logic [BANKS-1:0]         bank_install;
   logic                     stage3_first;
+  logic [BANKS-1:0]         stage3_lookup;
   logic                     stage3_lookup_op;
   logic [BANKS-1:0]         bank_hit;
   logic [BANKS-1:0]         miss;
@@ -132,6 +135,15 @@ module das_head
   logic [SLOT_BITS-1:0]     point_slot;
 
   assign scan_out = '0;
+
+  // tag of the corner in bank b: {level, y[9:4], x[9:4]}
+  function automatic logic [TAG_BITS-1:0] corner_tag(input op_t op, input int b);
+    logic [8:0] x_high;
+    logic [8:0] y_high;
+    x_high = op.x0[9:1] + 9'((b % 2 == 0) && op.x0[0]);
+    y_high = op.y0[9:1] + 9'((b / 2 == 0) && op.y0[0]);
+    return {op.level, y_high[8:3], x_high[8:3]};
+  endfunction
 
   // ungated edge registers
   always_ff @(posedge core_clk) begin
@@ -190,9 +202,7 @@ module das_head
   end
 
   always_ff @(posedge gated_clk) begin
-    if (fill_valid) begin
-      fill_data_edge <= fill_data;
-    end
+    fill_data_edge <= fill_data;
   end
 
   // input queue
@@ -257,8 +267,18 @@ module das_head
     end
   end
 
+  // Lookup tags are formed from the point's coordinates between stages 1 and 2, off the admission path.
+  always_comb begin
+    stage1_tagged = stage1;
+    if (stage1.kind != OP_INSTALL) begin
+      for (int b = 0; b < BANKS; b++) begin
+        stage1_tagged.line[b].tag = corner_tag(stage1, b);
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    stage2 <= stage1;
+    stage2 <= stage1_tagged;
     stage3 <= stage2;
     stage4 <= stage3;
     stage5 <= stage4;
@@ -275,7 +295,7 @@ module das_head
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_lookup[b] = stage2_valid && stage2_lookup_op && stage2.lookup[b];
-    assign bank_install[b] = stage2_valid && stage2.kind == OP_INSTALL && stage2.bank == BANK_BITS'(b);
+    assign bank_install[b] = stage2_valid && stage2.kind == OP_INSTALL && stage2.bank == BANK_BITS'(b) && !failed[stage2.mshr];
     assign bank_replay[b] = stage4.kind == OP_REPLAY && stage4.bank == BANK_BITS'(b);
 
     das_bank u_bank (
@@ -284,6 +304,7 @@ module das_head
       .flush        (flush_edge),
       .tag_read     (tag_read[b]),
       .tag_read_set (tag_read_set[b]),
+      .state_set    (stage1.line[b].set),
       .lookup       (bank_lookup[b]),
       .install      (bank_install[b]),
       .first_beat   (stage2_first),
@@ -300,9 +321,17 @@ module das_head
   end
 
   // stage 3: miss handling and resolution of the pending entry
+  always_ff @(posedge gated_clk) begin
+    if (!core_rst_n) begin
+      stage3_lookup <= '0;
+    end else begin
+      stage3_lookup <= (stage2_first && stage2_lookup_op) ? stage2.lookup : '0;
+    end
+  end
+
   assign stage3_first = stage3_valid && stage3.beat == '0;
   assign stage3_lookup_op = stage3.kind == OP_POINT || stage3.kind == OP_RETRY;
-  assign miss = (stage3_first && stage3_lookup_op) ? (stage3.lookup & ~bank_hit) : '0;
+  assign miss = stage3_lookup & ~bank_hit;
   assign served = (stage3.kind == OP_REPLAY) ? BANKS'(1) << stage3.bank : stage3.lookup;
   assign resolve = stage3_first && stage3.kind != OP_INSTALL;
 
@@ -327,9 +356,9 @@ module das_head
     .install_bank      (install_bank),
     .install_line      (install_line),
     .install_start     (take_install),
-    .install_word_load (stage2_valid && stage2.kind == OP_INSTALL),
-    .install_word_mshr (stage2.mshr),
-    .install_word_half (stage2.beat[0]),
+    .install_word_load (stage1_valid && stage1.kind == OP_INSTALL),
+    .install_word_mshr (stage1.mshr),
+    .install_word_half (stage1.beat[0]),
     .install_word      (install_word),
     .install_done      (stage3_first && stage3.kind == OP_INSTALL),
     .install_done_mshr (stage3.mshr),
@@ -338,7 +367,7 @@ module das_head
     .replay_word       (replay_word),
     .buffer_ready      (buffer_ready),
     .failed            (failed),
-    .waited            (waited),
+    .waited            (waited | replaying),
     .free              (mshr_free),
     .miss_valid        (miss_valid),
     .miss_data         (miss_data),
@@ -367,12 +396,28 @@ module das_head
     .assigned         (assigned),
     .assigned_mshr    (assigned_mshr),
     .retry            (retry),
+    .miss             (miss),
     .complete         (complete),
     .buffer_ready     (buffer_ready),
     .mshr_free        (mshr_free),
     .waited           (waited),
     .busy             (pending_busy)
   );
+
+  // A replay frees its corner in stage 3, but its later beats read the MSHR buffer up to stage 4,
+  // so those beats hold the MSHR.
+  always_comb begin
+    replaying = '0;
+    if (stage1_valid && stage1.kind == OP_REPLAY && stage1.beat != '0) begin
+      replaying[stage1.mshr] = 1'b1;
+    end
+    if (stage2_valid && stage2.kind == OP_REPLAY && stage2.beat != '0) begin
+      replaying[stage2.mshr] = 1'b1;
+    end
+    if (stage3_valid && stage3.kind == OP_REPLAY && stage3.beat != '0) begin
+      replaying[stage3.mshr] = 1'b1;
+    end
+  end
 
   // outcome of the first beat, held for the others
   always_ff @(posedge gated_clk) begin
@@ -442,8 +487,8 @@ module das_head
     .point_slot      (point_slot),
     .point_taken     (take_point),
     .point_last      (head_point.last),
-    .read_slot       (stage6.slot),
-    .read_beat       (stage6.beat),
+    .select_slot     (stage5.slot),
+    .select_beat     (stage5.beat),
     .accumulate      (stage7_valid),
     .accumulate_slot (stage7.slot),
     .accumulate_beat (stage7.beat),

@@ -43,7 +43,8 @@ package das_head_pkg;
     logic [9:0]           x0;
   } point_record_t;
 
-  // bank and mshr name the replayed corner or the installed pixel
+  // bank and mshr name the replayed corner or the installed pixel. In stage 1 the lines of a
+  // lookup hold only their sets, and the tags are formed from x0, y0 and level on the way to stage 2.
   typedef struct packed {
     op_kind_t              kind;
     logic [BEAT_BITS-1:0]  beat;
@@ -56,6 +57,9 @@ package das_head_pkg;
     logic [5:0]            fx;
     logic [5:0]            fy;
     logic [7:0]            weight;
+    logic [1:0]            level;
+    logic [9:0]            y0;
+    logic [9:0]            x0;
     line_t [BANKS-1:0]     line;
   } op_t;
 

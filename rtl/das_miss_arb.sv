@@ -1,9 +1,9 @@
 // Miss requests of the eight heads onto the AXI4 read address channel.
 // Misses come in along the spine to the middle, one stage per column crossed, into a queue of
 // four per head. A round-robin arbiter grants one head per cycle while the address path has room,
-// the next stage reads the granted entry, and two stages form BASE + (y * WIDTH + x) * 16: the
-// first reduces the partial products, the base and x to four rows, the second adds them into a
-// five-entry queue whose head is the AR port.
+// the next stage reads the granted entry with its level's base and width, and two stages form
+// BASE + (y * WIDTH + x) * 16: the first reduces the partial products, the base and x to two
+// rows, the second adds them into the AR port register or the four-entry backlog behind it.
 module das_miss_arb
   import das_pkg::*;
 (
@@ -33,13 +33,16 @@ module das_miss_arb
   localparam int COLUMNS = HEADS / 2;
   localparam int QUEUE_DEPTH = MSHRS;
   localparam int PATH_DEPTH = 5;
+  localparam int BACKLOG = PATH_DEPTH - 1;  // a power of two, so the pointers wrap by themselves
+  localparam int BACKLOG_BITS = $clog2(BACKLOG);
   localparam int ADDRESS_BITS = 28;
   localparam int HEAD_BITS = $clog2(HEADS);
 
   typedef struct packed {
     logic [HEAD_BITS-1:0]    head;
     logic [1:0]              mshr;
-    logic [1:0]              level;
+    logic [ADDRESS_BITS-1:0] base;
+    logic [10:0]             width;
     logic [9:0]              y;
     logic [9:0]              x;
   } request_t;
@@ -61,31 +64,53 @@ module das_miss_arb
   logic [HEADS-1:0]                         queue_ready;
   logic [HEADS-1:0]                         queue_pop;
 
-  logic [HEAD_BITS-1:0]                     last_grant;
+  logic [HEADS-1:0]                         request_open;
+  logic [HEADS-1:0]                         request_above;
+  logic [HEADS-1:0]                         priority_mask;
+  logic [HEADS-1:0]                         grant_onehot;
   logic                                     grant_valid;
   logic [HEAD_BITS-1:0]                     grant_head;
+  logic [1:0]                               grant_entry;
   logic                                     granted;
   logic [HEAD_BITS-1:0]                     granted_head;
   logic [1:0]                               granted_entry;
+  miss_t                                    granted_miss;
   logic [$clog2(PATH_DEPTH+1)-1:0]          path_count;
+  logic [$clog2(PATH_DEPTH+1)-1:0]          path_count_next;
   logic                                     path_open;
 
   logic                                     request_valid;
   request_t                                 request;
-  logic [10:0]                              request_width;
   logic [11:0][ADDRESS_BITS-1:0]            partial;
   logic [5:0][ADDRESS_BITS-1:0]             level1;
   logic [3:0][ADDRESS_BITS-1:0]             level2;
   logic                                     rows_valid;
-  logic [3:0][ADDRESS_BITS-1:0]             rows;
   logic [1:0][ADDRESS_BITS-1:0]             level3;
+  logic [1:0][ADDRESS_BITS-1:0]             rows;
   logic [HEAD_BITS-1:0]                     rows_head;
   logic [1:0]                               rows_mshr;
   read_t                                    read_new;
 
-  read_t [PATH_DEPTH-1:0]                   read_queue;
-  logic [PATH_DEPTH-1:0]                    read_valid;
+  logic                                     port_valid;
+  read_t                                    port_read;
+  logic                                     port_free;
+  read_t [BACKLOG-1:0]                      backlog;
+  logic [BACKLOG_BITS-1:0]                  backlog_write;
+  logic [BACKLOG_BITS-1:0]                  backlog_read;
+  logic [$clog2(BACKLOG+1)-1:0]             backlog_count;
+  logic                                     backlog_ready;
+  logic                                     backlog_push;
+  logic                                     backlog_pop;
   logic                                     accept;
+
+  function automatic logic [HEADS-1:0] lowest_one(input logic [HEADS-1:0] value);
+    logic [HEADS-1:0] below;
+    below[0] = 1'b0;
+    for (int h = 1; h < HEADS; h++) begin
+      below[h] = below[h-1] | value[h-1];
+    end
+    return value & ~below;
+  endfunction
 
   // spine stages: one at the column, one more for the outer columns
   for (genvar h = 0; h < HEADS; h++) begin : g_spine
@@ -159,42 +184,48 @@ module das_miss_arb
     end
 
     assign queue_ready[h] = (queue_count[h] != '0);
-    assign queue_pop[h] = grant_valid & (grant_head == HEAD_BITS'(h));
+    assign queue_pop[h] = grant_onehot[h];
   end
 
-  // round-robin grant, starting after the head granted last
-  assign path_open = (path_count < ($clog2(PATH_DEPTH+1))'(PATH_DEPTH));
+  // Round-robin grant: the lowest requesting head above the one granted last, else the lowest
+  // requesting head. The mask of heads above the last grant is kept in a register.
+  assign request_open = queue_ready & {HEADS{path_open}};
+  assign request_above = request_open & priority_mask;
+  assign grant_onehot = (|request_above) ? lowest_one(request_above) : lowest_one(request_open);
+  assign grant_valid = |request_open;
 
   always_comb begin
-    grant_valid = 1'b0;
     grant_head = '0;
-    for (int i = 1; i <= HEADS; i++) begin
-      logic [HEAD_BITS-1:0] candidate;
-      candidate = last_grant + HEAD_BITS'(i);
-      if (!grant_valid & queue_ready[candidate] & path_open) begin
-        grant_valid = 1'b1;
-        grant_head = candidate;
+    grant_entry = '0;
+    for (int h = 0; h < HEADS; h++) begin
+      grant_head = grant_head | (HEAD_BITS'(h) & {HEAD_BITS{grant_onehot[h]}});
+      grant_entry = grant_entry | (read_pointer[h] & {2{grant_onehot[h]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= '0;
+    end else if (grant_valid) begin
+      for (int h = 0; h < HEADS; h++) begin
+        priority_mask[h] <= |(grant_onehot & ((HEADS)'(1 << h) - 1'b1));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_grant <= '1;
-    end else if (grant_valid) begin
-      last_grant <= grant_head;
-    end
-  end
-
-  // Reads between the grant and the AR handshake. The grant waits for room in the read queue,
-  // so the address stages never stall.
+  // Reads between the grant and the AR handshake. The grant waits for room in the AR port
+  // register and its backlog, so the address stages never stall.
   assign accept = m_axi_arvalid & m_axi_arready;
+
+  assign path_count_next = path_count + ($clog2(PATH_DEPTH+1))'(grant_valid) - ($clog2(PATH_DEPTH+1))'(accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       path_count <= '0;
+      path_open <= 1'b1;
     end else begin
-      path_count <= path_count + ($clog2(PATH_DEPTH+1))'(grant_valid) - ($clog2(PATH_DEPTH+1))'(accept);
+      path_count <= path_count_next;
+      path_open <= (path_count_next != ($clog2(PATH_DEPTH+1))'(PATH_DEPTH));
     end
   end
 
@@ -210,7 +241,7 @@ module das_miss_arb
   always_ff @(posedge clk) begin
     if (grant_valid) begin
       granted_head <= grant_head;
-      granted_entry <= read_pointer[grant_head];
+      granted_entry <= grant_entry;
     end
   end
 
@@ -225,24 +256,25 @@ module das_miss_arb
     end
   end
 
+  assign granted_miss = queue[granted_head][granted_entry];
+
   always_ff @(posedge clk) begin
     if (granted) begin
       request.head <= granted_head;
-      request.mshr <= queue[granted_head][granted_entry].mshr;
-      request.level <= queue[granted_head][granted_entry].level;
-      request.y <= queue[granted_head][granted_entry].y;
-      request.x <= queue[granted_head][granted_entry].x;
+      request.mshr <= granted_miss.mshr;
+      request.base <= cfg_base[granted_miss.level];
+      request.width <= cfg_width[granted_miss.level];
+      request.y <= granted_miss.y;
+      request.x <= granted_miss.x;
     end
   end
 
-  // address stage 2: y * WIDTH partial products, x and the base, reduced to four rows
-  assign request_width = cfg_width[request.level];
-
+  // address stage 2: y * WIDTH partial products, x and the base, reduced to two rows
   for (genvar j = 0; j < 10; j++) begin : g_partial
-    assign partial[j] = ADDRESS_BITS'(request_width & {11{request.y[j]}}) << j;
+    assign partial[j] = ADDRESS_BITS'(request.width & {11{request.y[j]}}) << j;
   end
   assign partial[10] = ADDRESS_BITS'(request.x);
-  assign partial[11] = cfg_base[request.level];
+  assign partial[11] = request.base;
 
   for (genvar g = 0; g < 3; g++) begin : g_level1
     das_compressor_row #(.WIDTH(ADDRESS_BITS)) u_row (
@@ -266,9 +298,18 @@ module das_miss_arb
   assign level2[2] = level1[4];
   assign level2[3] = level1[5];
 
+  das_compressor_row #(.WIDTH(ADDRESS_BITS)) u_level3 (
+    .in0   (level2[0]),
+    .in1   (level2[1]),
+    .in2   (level2[2]),
+    .in3   (level2[3]),
+    .sum   (level3[0]),
+    .carry (level3[1])
+  );
+
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      rows <= level2;
+      rows <= level3;
       rows_head <= request.head;
       rows_mshr <= request.mshr;
     end
@@ -282,66 +323,51 @@ module das_miss_arb
     end
   end
 
-  // address stage 3: final add into the read queue
-  das_compressor_row #(.WIDTH(ADDRESS_BITS)) u_level3 (
-    .in0   (rows[0]),
-    .in1   (rows[1]),
-    .in2   (rows[2]),
-    .in3   (rows[3]),
-    .sum   (level3[0]),
-    .carry (level3[1])
-  );
-
-  das_prefix_adder #(.WIDTH(ADDRESS_BITS)) u_adder (
-    .a   (level3[0]),
-    .b   (level3[1]),
-    .sum (read_new.address)
-  );
-
+  // address stage 3: final add into the AR port register or the backlog
+  assign read_new.address = rows[0] + rows[1];
   assign read_new.head = rows_head;
   assign read_new.mshr = rows_mshr;
 
-  // Read queue, shifted toward entry 0, which drives the port. An entry moves down when the
-  // head is accepted, and a new read fills the lowest free entry.
-  for (genvar i = 0; i < PATH_DEPTH; i++) begin : g_read
-    logic occupied_after_shift;
-    logic above_valid;
-    logic fill_here;
+  // AR port register with a backlog behind it. The ready input only picks what the port register
+  // loads next and moves the backlog's read pointer.
+  assign port_free = !m_axi_arvalid | accept;
+  assign backlog_ready = (backlog_count != '0);
+  assign backlog_pop = port_free & backlog_ready;
+  assign backlog_push = rows_valid & !(port_free & !backlog_ready);
 
-    if (i == PATH_DEPTH - 1) begin : g_top
-      assign above_valid = 1'b0;
-    end else begin : g_below
-      assign above_valid = read_valid[i+1];
-    end
-
-    assign occupied_after_shift = accept ? above_valid : read_valid[i];
-
-    if (i == 0) begin : g_bottom
-      assign fill_here = rows_valid & !occupied_after_shift;
-    end else begin : g_upper
-      assign fill_here = rows_valid & !occupied_after_shift & (accept ? read_valid[i] : read_valid[i-1]);
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_valid[i] <= 1'b0;
-      end else begin
-        read_valid[i] <= occupied_after_shift | fill_here;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      backlog_write <= '0;
+      backlog_read <= '0;
+      backlog_count <= '0;
+    end else begin
+      if (port_free) begin
+        port_valid <= backlog_ready | rows_valid;
       end
-    end
-
-    always_ff @(posedge clk) begin
-      if (fill_here) begin
-        read_queue[i] <= read_new;
-      end else if (accept & above_valid) begin
-        read_queue[i] <= read_queue[(i == PATH_DEPTH - 1) ? i : i + 1];
-      end
+      backlog_write <= backlog_write + BACKLOG_BITS'(backlog_push);
+      backlog_read <= backlog_read + BACKLOG_BITS'(backlog_pop);
+      backlog_count <= backlog_count + ($clog2(BACKLOG+1))'(backlog_push) - ($clog2(BACKLOG+1))'(backlog_pop);
     end
   end
 
-  assign m_axi_arvalid = read_valid[0];
-  assign m_axi_araddr = {read_queue[0].address, 4'b0000};
-  assign m_axi_arid = {read_queue[0].head, read_queue[0].mshr};
+  always_ff @(posedge clk) begin
+    if (backlog_push) begin
+      backlog[backlog_write] <= read_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (backlog_pop) begin
+      port_read <= backlog[backlog_read];
+    end else if (port_free & rows_valid) begin
+      port_read <= read_new;
+    end
+  end
+
+  assign m_axi_arvalid = port_valid;
+  assign m_axi_araddr = {port_read.address, 4'b0000};
+  assign m_axi_arid = {port_read.head, port_read.mshr};
 
   // issued reads, registered so that the AR ready input stops at this unit
   always_ff @(posedge clk) begin

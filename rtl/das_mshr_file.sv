@@ -1,8 +1,8 @@
 // Miss-status registers: four pixels being fetched, each with its own 128-bit fill buffer.
 // A missing corner merges onto the MSHR that holds its pixel or takes a free one, lowest bank first,
 // and the miss port sends one request a cycle. A fill is written into its buffer in the cycle after it
-// arrives. An MSHR stays matchable until its install has written the tag (an error fill ends matching
-// at once, because it installs nothing), and it is freed once no pending corner waits for it.
+// arrives. An MSHR stays matchable until its install bubble has written the tag (an error fill takes
+// a bubble too, and writes nothing), and it is freed once no corner waits on it or reads its buffer.
 module das_mshr_file
   import das_pkg::*;
   import das_head_pkg::*;
@@ -54,15 +54,15 @@ module das_mshr_file
   output logic                   busy
 );
 
-  typedef enum logic [2:0] {
-    FREE,
-    WAIT,
-    FILLED,
-    INSTALL,
-    WRITTEN
-  } mshr_state_t;
+  // one-hot state
+  localparam int FREE = 0;
+  localparam int WAIT = 1;
+  localparam int FILLED = 2;
+  localparam int INSTALL = 3;
+  localparam int WRITTEN = 4;
+  localparam int STATES = 5;
 
-  mshr_state_t                      state [MSHRS];
+  logic [MSHRS-1:0][STATES-1:0]     state;
   line_t                            line [MSHRS];
   logic [MSHRS-1:0][BANK_BITS-1:0]  bank;
   logic [MSHRS-1:0]                 request;
@@ -76,11 +76,13 @@ module das_mshr_file
   logic [BANKS-1:0]                 allocate;
   logic [BANKS-1:0][MSHRS-1:0]      merge;
   logic [BANKS-1:0][MSHRS-1:0]      grant;
+  line_t [MSHRS-1:0]                granted_line;
+  logic [MSHRS-1:0][BANK_BITS-1:0]  granted_bank;
   logic [BANKS-1:0]                 need;
   logic [BANKS-1:0][BANK_BITS-1:0]  need_rank;
   logic [MSHRS-1:0][MSHR_BITS-1:0]  free_rank;
   logic [MSHRS-1:0]                 send_onehot;
-  logic [MSHRS-1:0]                 install_onehot;
+  logic [MSHRS-1:0][1:0]            word_select;
   logic [MSHRS-1:0]                 arrived;
   logic                             install_found;
   logic [MSHR_BITS-1:0]             install_index;
@@ -89,17 +91,17 @@ module das_mshr_file
 
   // status
   for (genvar m = 0; m < MSHRS; m++) begin : g_status
-    assign matchable[m] = state[m] == WAIT || state[m] == FILLED || state[m] == INSTALL;
-    assign idle[m] = state[m] == FREE;
-    assign filled[m] = state[m] == FILLED;
-    assign buffer_ready[m] = state[m] == FILLED || state[m] == INSTALL || state[m] == WRITTEN;
-    assign arrived[m] = fill_valid && fill.mshr == MSHR_BITS'(m) && state[m] == WAIT;
+    assign matchable[m] = state[m][WAIT] || state[m][FILLED] || state[m][INSTALL];
+    assign idle[m] = state[m][FREE];
+    assign filled[m] = state[m][FILLED];
+    assign buffer_ready[m] = state[m][FILLED] || state[m][INSTALL] || state[m][WRITTEN];
+    assign arrived[m] = fill_valid && fill.mshr == MSHR_BITS'(m) && state[m][WAIT];
   end
 
   assign free = |idle;
   assign busy = !(&idle);
 
-  // stage 2: address match
+  // stage 2: address match, against the state at the start of the compare cycle
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int m = 0; m < MSHRS; m++) begin
@@ -110,7 +112,7 @@ module das_mshr_file
 
   // stage 3: merge, else a free MSHR, else retry
   // The n-th bank that needs an MSHR takes the n-th free one, lowest first, so all banks are served
-  // in parallel. The match is qualified again here because an error fill ends matching at once.
+  // in parallel.
   for (genvar m = 0; m < MSHRS; m++) begin : g_free_rank
     if (m == 0) begin : g_first
       assign free_rank[m] = '0;
@@ -120,7 +122,7 @@ module das_mshr_file
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_need
-    assign merge[b] = match[b] & matchable;
+    assign merge[b] = match[b];
     assign need[b] = miss[b] && merge[b] == '0;
     if (b == 0) begin : g_first
       assign need_rank[b] = '0;
@@ -152,47 +154,50 @@ module das_mshr_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int m = 0; m < MSHRS; m++) begin
-        state[m] <= FREE;
+        state[m] <= STATES'(1) << FREE;
       end
     end else begin
       for (int m = 0; m < MSHRS; m++) begin
-        case (state[m])
-          FREE: begin
-            if (taken[m]) begin
-              state[m] <= WAIT;
-            end
-          end
-          WAIT: begin
-            if (arrived[m]) begin
-              state[m] <= fill.error ? WRITTEN : FILLED;
-            end
-          end
-          FILLED: begin
-            if (install_start && install_mshr == MSHR_BITS'(m)) begin
-              state[m] <= INSTALL;
-            end
-          end
-          INSTALL: begin
-            if (install_done && install_done_mshr == MSHR_BITS'(m)) begin
-              state[m] <= WRITTEN;
-            end
-          end
-          default: begin
-            if (!waited[m]) begin
-              state[m] <= FREE;
-            end
-          end
-        endcase
+        if (state[m][FREE] && taken[m]) begin
+          state[m] <= STATES'(1) << WAIT;
+        end
+        if (arrived[m]) begin
+          state[m] <= STATES'(1) << FILLED;
+        end
+        if (state[m][FILLED] && install_start && install_mshr == MSHR_BITS'(m)) begin
+          state[m] <= STATES'(1) << INSTALL;
+        end
+        if (state[m][INSTALL] && install_done && install_done_mshr == MSHR_BITS'(m)) begin
+          state[m] <= STATES'(1) << WRITTEN;
+        end
+        if (state[m][WRITTEN] && !waited[m]) begin
+          state[m] <= STATES'(1) << FREE;
+        end
       end
     end
   end
 
   // address, error flag and fill buffer
+  // A free MSHR takes the address of the bank granted to it, or zero, in every cycle, which keeps
+  // the grant off the register enables.
+  always_comb begin
+    for (int m = 0; m < MSHRS; m++) begin
+      granted_line[m] = '0;
+      granted_bank[m] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (grant[b][m]) begin
+          granted_line[m] = granted_line[m] | miss_line[b];
+          granted_bank[m] = granted_bank[m] | BANK_BITS'(b);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (allocate[b]) begin
-        line[assigned_mshr[b]] <= miss_line[b];
-        bank[assigned_mshr[b]] <= BANK_BITS'(b);
+    for (int m = 0; m < MSHRS; m++) begin
+      if (idle[m]) begin
+        line[m] <= granted_line[m];
+        bank[m] <= granted_bank[m];
       end
     end
     for (int m = 0; m < MSHRS; m++) begin
@@ -207,7 +212,7 @@ module das_mshr_file
   das_first_one #(.WIDTH(MSHRS)) u_install (
     .request (filled),
     .found   (install_found),
-    .onehot  (install_onehot),
+    .onehot  (),
     .index   (install_index)
   );
 
@@ -227,9 +232,31 @@ module das_mshr_file
   assign install_line = line[install_mshr];
 
   // data word written in each beat of an install
+  // The word is selected in stage 1 as a one-hot register and read in stage 2.
   always_ff @(posedge clk) begin
-    if (install_word_load) begin
-      install_word <= buffer[install_word_mshr][WORD_BITS*install_word_half +: WORD_BITS];
+    if (!rst_n) begin
+      word_select <= '0;
+    end else begin
+      for (int m = 0; m < MSHRS; m++) begin
+        for (int h = 0; h < 2; h++) begin
+          word_select[m][h] <= install_word_load && install_word_mshr == MSHR_BITS'(m) && install_word_half == 1'(h);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_select != '0) begin
+      logic [WORD_BITS-1:0] value;
+      value = '0;
+      for (int m = 0; m < MSHRS; m++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (word_select[m][h]) begin
+            value = value | buffer[m][WORD_BITS*h +: WORD_BITS];
+          end
+        end
+      end
+      install_word <= value;
     end
   end
 

@@ -35,6 +35,7 @@ module das_pending_table
   input  logic [BANKS-1:0]      assigned,
   input  logic [BANKS-1:0][MSHR_BITS-1:0] assigned_mshr,
   input  logic [BANKS-1:0]      retry,
+  input  logic [BANKS-1:0]      miss,
   output logic                  complete,
 
   // MSHR status
@@ -56,11 +57,18 @@ module das_pending_table
   logic [BANKS-1:0]                  next_retrying;
   logic                              free_found;
   logic [PENDING-1:0]                free_onehot;
+  logic [PENDING-1:0]                free_offer;
   logic [ENTRY_BITS-1:0]             free_index;
   logic [PENDING*BANKS-1:0]          replay_ready;
+  logic [PENDING*BANKS-1:0]          replay_held;
+  logic [PENDING-1:0]                retry_held;
+  logic [PENDING*BANKS-1:0]          idle_corner;
   logic                              replay_found;
-  logic [PENDING*BANKS-1:0]          replay_onehot;
-  logic [ENTRY_BITS+BANK_BITS-1:0]   replay_index;
+  logic [PENDING-1:0]                replay_entry_ready;
+  logic [PENDING-1:0]                replay_entry_onehot;
+  logic [ENTRY_BITS-1:0]             replay_entry_index;
+  logic [PENDING-1:0][BANKS-1:0]     replay_bank_onehot;
+  logic [BANKS-1:0]                  pick_bank;
   logic [PENDING-1:0]                retry_ready;
   logic                              retry_found;
   logic [PENDING-1:0]                retry_onehot;
@@ -75,7 +83,10 @@ module das_pending_table
   // resolution
   assign next_waiting = (waiting[resolve_entry] & ~served) | assigned;
   assign next_retrying = (retrying[resolve_entry] & ~served) | retry;
-  assign complete = (next_waiting == '0) && (next_retrying == '0);
+
+  // Every missing corner is either assigned or marked for retry, so completion needs only the misses
+  // and not the outcome of the allocation.
+  assign complete = ((waiting[resolve_entry] | retrying[resolve_entry]) & ~served) == '0 && miss == '0;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -102,9 +113,14 @@ module das_pending_table
   end
 
   // point fields and MSHR of each waiting corner
+  // The offered free entry takes the point fields in every cycle, so the write does not wait for
+  // the admission decision. A free entry's fields are never read. The offer can still name the
+  // entry allocated in the cycle before, which its valid bit then protects.
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      record[allocate_entry] <= allocate_record;
+    for (int e = 0; e < PENDING; e++) begin
+      if (free_offer[e] && !valid[e]) begin
+        record[e] <= allocate_record;
+      end
     end
     if (resolve) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -127,13 +143,44 @@ module das_pending_table
     end
   end
 
+  // index of a one-hot bank vector
+  function automatic logic [BANK_BITS-1:0] onehot_index(input logic [BANKS-1:0] onehot);
+    logic [BANK_BITS-1:0] index;
+    index = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (onehot[b]) begin
+        index = index | BANK_BITS'(b);
+      end
+    end
+    return index;
+  endfunction
+
   // work of each entry
+  // The work vectors are registered and masked with the current in-flight bits, which keeps the
+  // MSHR state off the pick. An entry's work never appears in the register while it is in flight
+  // and is only ever late by a cycle, so the mask is all the correction that is needed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_held <= '0;
+      retry_held <= '0;
+    end else begin
+      for (int e = 0; e < PENDING; e++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          replay_held[e*BANKS+b] <= valid[e] && !in_flight[e] && waiting[e][b] && buffer_ready[corner_mshr[e][b]];
+        end
+        retry_held[e] <= valid[e] && !in_flight[e] && retrying[e] != '0 && mshr_free;
+      end
+    end
+  end
+
   for (genvar e = 0; e < PENDING; e++) begin : g_ready
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign replay_ready[e*BANKS+b] = valid[e] && !in_flight[e] && waiting[e][b] && buffer_ready[corner_mshr[e][b]];
+      assign idle_corner[e*BANKS+b] = !in_flight[e];
     end
-    assign retry_ready[e] = valid[e] && !in_flight[e] && retrying[e] != '0 && mshr_free;
   end
+
+  assign replay_ready = replay_held & idle_corner;
+  assign retry_ready = retry_held & ~in_flight;
 
   // lowest free entry, lowest replay, lowest retry
   das_first_one #(.WIDTH(PENDING)) u_free (
@@ -143,11 +190,23 @@ module das_pending_table
     .index   (free_index)
   );
 
-  das_first_one #(.WIDTH(PENDING * BANKS)) u_replay (
-    .request (replay_ready),
+  // replay: lowest entry with a ready corner, and its lowest ready corner
+  for (genvar e = 0; e < PENDING; e++) begin : g_replay
+    assign replay_entry_ready[e] = replay_ready[e*BANKS +: BANKS] != '0;
+
+    das_first_one #(.WIDTH(BANKS)) u_bank (
+      .request (replay_ready[e*BANKS +: BANKS]),
+      .found   (),
+      .onehot  (replay_bank_onehot[e]),
+      .index   ()
+    );
+  end
+
+  das_first_one #(.WIDTH(PENDING)) u_replay (
+    .request (replay_entry_ready),
     .found   (replay_found),
-    .onehot  (replay_onehot),
-    .index   (replay_index)
+    .onehot  (replay_entry_onehot),
+    .index   (replay_entry_index)
   );
 
   das_first_one #(.WIDTH(PENDING)) u_retry (
@@ -162,15 +221,19 @@ module das_pending_table
     pick_record = '0;
     pick_retry = '0;
     pick_mshr = '0;
+    pick_bank = '0;
     for (int e = 0; e < PENDING; e++) begin
-      pick[e] = replay_found ? (replay_onehot[e*BANKS +: BANKS] != '0) : retry_onehot[e];
+      pick[e] = replay_found ? replay_entry_onehot[e] : retry_onehot[e];
       if (pick[e]) begin
         pick_record = pick_record | record[e];
         pick_retry = pick_retry | retrying[e];
       end
-      for (int b = 0; b < BANKS; b++) begin
-        if (replay_onehot[e*BANKS+b]) begin
-          pick_mshr = pick_mshr | corner_mshr[e][b];
+      if (replay_entry_onehot[e]) begin
+        pick_bank = pick_bank | replay_bank_onehot[e];
+        for (int b = 0; b < BANKS; b++) begin
+          if (replay_bank_onehot[e][b]) begin
+            pick_mshr = pick_mshr | corner_mshr[e][b];
+          end
         end
       end
     end
@@ -190,9 +253,10 @@ module das_pending_table
 
   always_ff @(posedge clk) begin
     free_entry <= free_index;
+    free_offer <= free_onehot;
     candidate_replay <= replay_found;
-    candidate_entry <= replay_found ? replay_index[BANK_BITS +: ENTRY_BITS] : retry_index;
-    candidate_bank <= replay_index[BANK_BITS-1:0];
+    candidate_entry <= replay_found ? replay_entry_index : retry_index;
+    candidate_bank <= onehot_index(pick_bank);
     candidate_mshr <= pick_mshr;
     candidate_record <= pick_record;
     candidate_retry <= pick_retry;

@@ -55,8 +55,11 @@ module das_sample_in
   logic [POSITION_BITS-1:0] position;
   logic                     padding;
   logic                     dropping;
+  logic                     port_open;
+  logic                     port_open_next;
 
   logic                     boundary;
+  logic                     halt;
   logic                     run;
   logic                     send_real;
   logic                     send_pad;
@@ -68,15 +71,17 @@ module das_sample_in
 
   logic                     spare_valid_next;
   logic                     padding_next;
-  logic                     boundary_next;
   logic [POSITION_BITS-1:0] position_next;
 
   assign s_axis_tready = ready;
   assign take_in = s_axis_tvalid & ready;
 
   // framing decisions at the buffer head
+  // A stop halts the buffer head only at a query boundary with the port closed and the buffer
+  // empty, so every beat taken before the stop is sent under the configuration it arrived in.
   assign boundary = (position == '0) & !padding;
-  assign run = enable & !(stop & boundary);
+  assign halt = stop & boundary & !port_open & !take_in & !head_valid & !spare_valid;
+  assign run = enable & !halt;
   assign send_real = run & credit_ok & head_valid & !head_fresh & !padding & !dropping;
   assign send_pad = run & credit_ok & padding;
   assign drop = run & head_valid & dropping;
@@ -160,15 +165,26 @@ module das_sample_in
     end
   end
 
+  // query framing at the port
+  // A stop closes the port after the TLAST of the query in progress there, so no beat of the next
+  // query waits in the buffer across an apply.
+  assign port_open_next = take_in ? !s_axis_tlast : port_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_open <= 1'b0;
+    end else begin
+      port_open <= port_open_next;
+    end
+  end
+
   // Ready is registered, so it looks one cycle ahead: the spare entry must be free and the
   // block must be able to take beats in the next cycle.
-  assign boundary_next = (position_next == '0) & !padding_next;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= !spare_valid_next & enable & !padding_next & !(stop & boundary_next);
+      ready <= !spare_valid_next & enable & !padding_next & !(stop & !port_open_next);
     end
   end
 
@@ -177,7 +193,7 @@ module das_sample_in
     if (!rst_n) begin
       stopped <= 1'b0;
     end else begin
-      stopped <= stop & boundary;
+      stopped <= halt;
     end
   end
 

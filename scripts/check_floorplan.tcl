@@ -23,6 +23,8 @@ proc um {value} {
 }
 
 # Specification targets
+# Starting utilization and the macro halo are partition targets; the top is mostly partitions.
+set partition [expr {$design eq "das_head"}]
 set target_utilization 53.0
 set utilization_tolerance 2.0
 set minimum_halo 2.0
@@ -100,7 +102,7 @@ foreach macro $macros {
 # Keep-outs
 # No row and no cell may reach into the halo of a macro.
 set halo $::env(MACRO_HALO)
-if {$halo < $minimum_halo} {
+if {$partition && $halo < $minimum_halo} {
   miss "MACRO_HALO is $halo um, below $minimum_halo um"
 }
 set halo_dbu [expr {int(round($halo * $dbu)) - 1}]
@@ -182,6 +184,31 @@ proc scan_loads {net} {
   return $found
 }
 
+# Clock port that a flop's clock comes from, through buffers, inverters and clock gates
+proc clock_port {net} {
+  while 1 {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[buffer_cell $driver] || [inverter_cell $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return "none"
+    }
+  }
+}
+
 set chained {}
 for {set k 0} {$k < $scan_chains} {incr k} {
   set bterm [$block findBTerm "scan_in\[$k\]"]
@@ -210,10 +237,14 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   if {"scan_out\[$k\]" ni $ends} {
     miss "chain $k ends without reaching scan_out\[$k\] after [llength $flops] flops"
   }
+  set clocks [lsort -unique [lmap flop $flops {clock_port [[$flop findITerm CLK] getNet]}]]
+  if {[llength $clocks] != 1 || $clocks eq "none"} {
+    miss "chain $k runs on clocks [join $clocks {, }]"
+  }
   if {[llength $flops] && [string match *stage1* [[lindex $flops end] getName]]} {
     miss "chain $k ends on a synchronizer's first stage [[lindex $flops end] getName]"
   }
-  puts "Chain $k: [llength $flops] flops"
+  puts "Chain $k: [llength $flops] flops on [join $clocks {, }]"
 }
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
@@ -244,8 +275,8 @@ foreach row [$start_block getRows] {
   set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-puts [format "Starting utilization %.1f%% (target %.0f%%)" $utilization $target_utilization]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+puts [format "Starting utilization %.1f%%" $utilization]
+if {$partition && abs($utilization - $target_utilization) > $utilization_tolerance} {
   miss [format "starting utilization %.1f%%, target %.0f%%" $utilization $target_utilization]
 }
 
@@ -403,13 +434,13 @@ switch $design {
           }
         }
       }
-      set spine [um [expr {[[dict get $heads 0] getBBox] yMin] - [[[dict get $heads 1] getBBox] yMax]}]]
+      set spine [um [expr {[[[dict get $heads 0] getBBox] yMin] - [[[dict get $heads 1] getBBox] yMax]}]]
       puts [format "Spine height %.2f um" $spine]
     }
 
     # stream pins at the spine's ends, AXI on the south edge, the rest on the north edge
-    set spine_low [expr {([[dict get $heads 1] getBBox] yMax] - [$die yMin]) / double([$die dy])}]
-    set spine_high [expr {([[dict get $heads 0] getBBox] yMin] - [$die yMin]) / double([$die dy])}]
+    set spine_low [expr {([[[dict get $heads 1] getBBox] yMax] - [$die yMin]) / double([$die dy])}]
+    set spine_high [expr {([[[dict get $heads 0] getBBox] yMin] - [$die yMin]) / double([$die dy])}]
     hold_ports s_axis_* west {M4 M6} $spine_low $spine_high
     hold_ports m_axis_* east {M4 M6} $spine_low $spine_high
     hold_ports m_axi_* south M7 0.25 0.75

@@ -37,8 +37,9 @@ export ASAP7_USE_VT        = LVT RVT SLVT
 export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
 
 # Synthesis
-# The stock adder map (FAx1, HAxp5) and ABC inside Yosys's own synth leave 8-bit multiplies too
-# slow for the 909 ps clock, so both are off and the mapping is left to the final ABC run.
+# The stock adder map puts the lanes' adders on FAx1 and HAxp5, slow cells at the slow corner, so
+# it is off, as is ABC inside Yosys's own synth. The final ABC run maps all the logic at the
+# clock period.
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_SCRIPT            = $(PROJECT_ROOT)/flow/synth/synth.tcl
 export SYNTH_HIERARCHICAL      = 1
@@ -52,7 +53,8 @@ export ADDER_MAP_FILE          =
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan
-# Halo is the keep-out around every macro, in um. Rows are cut inside it.
+# MACRO_HALO is the keep-out around every macro, in um. Rows are cut inside it, so the router
+# reaches the macros' M4 pins without cells in the way.
 export CORE_UTILIZATION = 53
 export MACRO_HALO       = 2
 export IO_PLACER_H      = M4
@@ -60,11 +62,26 @@ export IO_PLACER_V      = M5
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 
-
 # Placement
-export PLACE_DENSITY = 0.62
+# The target density sits a little above the 53% starting utilization, so connected logic
+# clusters without crowding the routing.
+export PLACE_DENSITY     = 0.62
+export GPL_TIMING_DRIVEN = 1
 
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# Clock tree
+# The SRAMs' clock pins are hung on the register tree after CTS. The tree is built of BUFx12
+# and timed with M5 wire values, the lower of its trunk layers. The hold margin covers the 4 to
+# 6 ps by which hold inside a partition reads worse in flat timing of the block.
+export CTS_SRAM_MASTERS  = fakeram_256x64 fakeram7_64x28
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER  = M5
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# Capacity reductions by layer, over the platform's 25% on every layer
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35

@@ -46,7 +46,8 @@ export CLOCK_GATE_MIN_FLOPS = 8
 # Channels between the partition columns are the specification's 12 um at most. place_macro puts
 # each partition on the M5 track grid (0.048 um), which widened a 12 um channel to 12.024 um, so
 # the channel is set 0.1 um short. The spine between the rows carries about 900 horizontal wires
-# on M4 and M6.
+# on M4 and M6. The partitions' halo is 1 um, so each channel keeps 9.9 um of rows for the
+# top's buffers.
 export CHANNEL_WIDTH = 11.9
 export SPINE_HEIGHT  = 40
 export MACRO_HALO    = 1
@@ -56,9 +57,28 @@ export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Global placement diverged (GPL-0305) at a density of 0.40 in the narrow channels and spine, and
+# converged at 0.60.
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+# Repair puts buffers on long nets where the wire runs, over the partitions too, where there are
+# no rows. Legalization may move them to the nearest channel or spine row, up to half a
+# partition away (the default reach of about 27 um left six of them unplaced).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# Clock tree
+# The top has no SRAMs, and the partitions' clock pins stay on the tree builder's macro tree.
+# The tree is timed with M6 wire values, the lower of the top's trunk layers.
+export CTS_SRAM_MASTERS  =
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER  = M6
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35

@@ -115,66 +115,126 @@ foreach inst $clock_gates {
 # Placement for the chain order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
+# Clock domains
+# A chain stays within one clock, so no shift path crosses between core_clk and fabric_clk. Each
+# flop's clock is traced back through buffers, inverters and clock gates to its clock port.
+proc clock_port {net} {
+  while 1 {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match *BUF* $name] || [string match INV* $name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "clock net [$net getName] is driven by [$driver getName] ($name)"
+    }
+  }
+}
+set domains {}
+foreach flop $flops {
+  dict lappend domains [clock_port [[$flop findITerm CLK] getNet]] $flop
+}
+if {[dict size $domains] > $chains} {
+  error "[dict size $domains] clock domains for $chains chains"
+}
+
+# Chains per domain
+# Every domain gets at least one chain, and the rest go by flop count.
+set shares {}
+dict for {clock members} $domains {
+  dict set shares $clock 1
+}
+for {set spare [expr {$chains - [dict size $domains]}]} {$spare > 0} {incr spare -1} {
+  set longest ""
+  dict for {clock members} $domains {
+    set length [expr {[llength $members] / double([dict get $shares $clock])}]
+    if {$longest eq "" || $length > $longest_length} {
+      set longest $clock
+      set longest_length $length
+    }
+  }
+  dict incr shares $longest
+}
+
 # Chains
-# Flops are split by x into four strips of equal count, strip k for chain k. In each strip the
-# chain runs south through the west half and back north through the east half, in bands of
-# 8 rows snaking east and west, so both ends stay near the spine edge with the scan ports.
+# A domain's flops are split by x into strips of equal count, one a chain. In each strip the chain
+# runs south through the west half and back north through the east half, in bands of 8 rows
+# snaking east and west, so both ends stay near the spine edge with the scan ports.
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(2.16 * $dbu)}]
-set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [[$flop getBBox] xMin] [[$flop getBBox] yMin]}]]
-set per_chain [expr {int(ceil([llength $by_x] / double($chains)))}]
 
 # A synchronizer's first stage may sit anywhere in a chain except at its end.
 set first_stage_pattern {*stage1*}
 
-for {set k 0} {$k < $chains} {incr k} {
-  set strip [lrange $by_x [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set order {}
-  foreach side {west east} part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] {
-    set bands {}
-    foreach entry $part {
-      dict lappend bands [expr {[lindex $entry 2] / $band}] $entry
-    }
-    set band_keys [lsort -integer [dict keys $bands]]
-    if {$side eq "west"} {
-      set band_keys [lreverse $band_keys]
-    }
-    set eastward 1
-    foreach key $band_keys {
-      set members [lsort -integer -index 1 [dict get $bands $key]]
-      if {!$eastward} {
-        set members [lreverse $members]
+set k 0
+dict for {clock members} $domains {
+  set count [dict get $shares $clock]
+  set by_x [lsort -integer -index 1 [lmap flop $members {
+    list $flop [[$flop getBBox] xMin] [[$flop getBBox] yMin]
+  }]]
+  set per_chain [expr {int(ceil([llength $by_x] / double($count)))}]
+  for {set strip_index 0} {$strip_index < $count} {incr strip_index; incr k} {
+    set strip [lrange $by_x [expr {$strip_index * $per_chain}] \
+      [expr {($strip_index + 1) * $per_chain - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order {}
+    foreach side {west east} part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] {
+      set bands {}
+      foreach entry $part {
+        dict lappend bands [expr {[lindex $entry 2] / $band}] $entry
       }
-      set eastward [expr {!$eastward}]
-      foreach entry $members {
-        lappend order [lindex $entry 0]
+      set band_keys [lsort -integer [dict keys $bands]]
+      if {$side eq "west"} {
+        set band_keys [lreverse $band_keys]
+      }
+      set eastward 1
+      foreach key $band_keys {
+        set band_members [lsort -integer -index 1 [dict get $bands $key]]
+        if {!$eastward} {
+          set band_members [lreverse $band_members]
+        }
+        set eastward [expr {!$eastward}]
+        foreach entry $band_members {
+          lappend order [lindex $entry 0]
+        }
       }
     }
-  }
-  if {[string match $first_stage_pattern [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
-  }
-
-  set previous [port_net $block "scan_in\[$k\]"]
-  foreach flop $order {
-    [$flop findITerm SI] connect $previous
-    set output [$flop findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+    if {[string match $first_stage_pattern [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
     }
-    set previous [$output getNet]
-  }
 
-  # scan_out is tied low in the RTL until now
-  set scan_out [$block findBTerm "scan_out\[$k\]"]
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  if {$tie_net ne "NULL"} {
-    remove_if_unloaded $tie_net
+    set previous [port_net $block "scan_in\[$k\]"]
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set output [$flop findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+      }
+      set previous [$output getNet]
+    }
+
+    # scan_out is tied low in the RTL until now
+    set scan_out [$block findBTerm "scan_out\[$k\]"]
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    if {$tie_net ne "NULL"} {
+      remove_if_unloaded $tie_net
+    }
+    $scan_out connect $previous
+    puts "Chain $k: [llength $order] flops on $clock"
   }
-  $scan_out connect $previous
-  puts "Chain $k: [llength $order] flops"
 }
 
 write_db $::env(RESULTS_DIR)/3_scan.odb
