@@ -347,7 +347,7 @@ Contention and ordering
 Throughput
 ----------
 
-With every lookup hitting and the result stream ready, the block takes one beat every 16 / ``LANES`` core cycles, so one query every 32 cycles at eight lanes. Every head sustains that rate, the farthest as well.
+With every lookup hitting and the result stream ready, the block takes one beat every 16 / ``LANES`` core cycles, so one query every 64 cycles at the block's four lanes (32 at eight). Every head sustains that rate, the farthest as well.
 
 Head partition ports
 --------------------

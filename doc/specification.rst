@@ -33,7 +33,7 @@ Structure
    * - Modes
      - ``func``, ``shift``
    * - Lanes per partition
-     - ``LANES`` in ``das_pkg``, 8 planned, 4 to 8 accepted
+     - ``LANES`` in ``das_pkg``, set to 4 (8 planned, 4 to 8 accepted, see `Lanes`_)
    * - Throughput figures printed by the testbench's workload run
      - ``FIGURE cycles_per_query N`` and ``FIGURE lanes N``
 
@@ -175,9 +175,9 @@ Partition ports
 
 The ports and spine formats are given under *Head partition ports* in the Mezdra-DAS interface. Every port is registered inside the partition at its edge, and no handshake is combinational across the spine. The edge registers of ``rst_n``, ``smp_valid``, ``smp_data``, ``res_credit`` and ``ctl_flush`` are clocked by the ungated clock (see `Clocks`_).
 
-Points are sent with credits, because one beat carries a point for every head and is accepted at the west end of the spine only when all eight heads can take it. The credit loop of the farthest column is counted as follows: four spine stages out, the partition's input register, admission, the credit's edge register, four spine stages back and the west-end counter, ``4 + 1 + 1 + 1 + 4 + 1 = 12`` cycles. At one point every two cycles, six credits cover the loop. We give each partition eight, which leaves two points of slack for a fill bubble or a replay, and size the input queue to match. With four credits, the rate would drop to one point every three cycles, or 48 cycles a query.
+Points are sent with credits, because one beat carries a point for every head and is accepted at the west end of the spine only when all eight heads can take it. The credit loop of the farthest column is counted as follows: four spine stages out, the partition's input register, admission, the credit's edge register, four spine stages back and the west-end counter, ``4 + 1 + 1 + 1 + 4 + 1 = 12`` cycles. At four lanes a point takes four cycles, so three credits cover the loop. We give each partition eight and size the input queue to match. Eight credits also cover the loop at eight lanes, where a point takes two cycles and six credits are needed, with two points of slack for a fill bubble or a replay.
 
-Misses have no flow control, because a partition has at most four misses outstanding and the top queues four per head. Fills have none either, because every MSHR owns its fill buffer. Results use two credits. A partition sends one result per query, every 32 cycles, so one credit would keep up with the rate. The second lets a result leave while the previous one still waits in its column's collection stage.
+Misses have no flow control, because a partition has at most four misses outstanding and the top queues four per head. Fills have none either, because every MSHR owns its fill buffer. Results use two credits. A partition sends one result per query, every 64 cycles at four lanes, so one credit would keep up with the rate. The second lets a result leave while the previous one still waits in its column's collection stage.
 
 Top
 ---
@@ -235,7 +235,12 @@ Status (idle, apply pending, error bits and counters) returns to the fabric doma
 Throughput
 ----------
 
-A point takes ``16 / LANES`` cycles in its lanes, so a query of sixteen points takes ``256 / LANES`` cycles. At eight lanes that is 2 cycles a point and 32 cycles a query, which is the required rate. At four lanes it is 64 cycles a query. Every head receives every beat, so the block runs at the rate of its slowest head. The credit loop of the farthest head is covered with slack (see `Partition ports`_), so the farthest head runs at the full rate too.
+A point takes ``16 / LANES`` cycles in its lanes, so a query of sixteen points takes ``256 / LANES`` cycles. At eight lanes that is 2 cycles a point and 32 cycles a query, the planned rate. At four lanes, which the block uses, it is 4 cycles a point and 64 cycles a query, the rate that the requirements accept for four lanes. Every head receives every beat, so the block runs at the rate of its slowest head. The credit loop of the farthest head is covered with slack (see `Partition ports`_), so the farthest head runs at the full rate too.
+
+Lanes
+-----
+
+The number of lanes sets most of the partition's size. With eight lanes the partition had 39,246 cells at synthesis (run S3), against the estimate of 28,000. Four lanes give 34,013 cells (run S3), the nearer of the two, so ``LANES`` is 4. Only 4 and 8 lie in the accepted range and divide the sixteen channels into whole beats. At four lanes the block takes one query every 64 cycles, which meets the throughput goal of the requirements (``cycles_per_query × lanes / 8`` at most 32). Going back to eight lanes is a change of the parameter alone, and the eight-lane partition placed with positive slack (run P3).
 
 Clocks
 ------
@@ -278,7 +283,7 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline is a first cut, to be re-derived when the first synthesis has measured the cell area.
+The floorplan script derives the outline from the cell area measured at synthesis, with every flop counted at the size of its scan twin, at the 53% starting utilization. The figures below are those of run P3 at four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -287,30 +292,30 @@ The outline is a first cut, to be re-derived when the first synthesis has measur
      - Derivation
      - Area
    * - Standard cells
-     - 28,000 cells at about 0.14 um², more with scan flops
-     - about 4,300 um²
+     - 34,013 cells at synthesis, flops counted as scan flops
+     - 5,018 um²
    * - Free core area at 53% utilization
-     - 4,300 / 0.53
-     - about 8,100 um²
+     - 5,018 / 0.53
+     - 9,468 um²
    * - Data macros
      - 4 × 16.72 × 42.0 um
      - 2,809 um²
    * - Tag macros
      - 4 × 14.63 × 6.0 um
      - 351 um²
-   * - Halos and rounding
-     -
-     - about 840 um²
+   * - Halos
+     - 2 um around the macro row and each tag macro
+     - 907 um²
    * - Core
-     - 110 × 110 um
-     - 12,100 um²
+     - square root of 9,468 + 4,067, rounded up to two rows: 116.64 × 116.64 um
+     - 13,605 um²
 
-The four data macros stand in a row along the edge away from the spine. Each macro has all its pins on one side on M4, so they are mirrored in pairs with their pin edges facing each other across a column of tag compare and lane logic. Each tag macro sits beside its data macro with its pins toward the compare. The reorder slots and port registers lie along the spine edge, and all ports are on that edge (478 pins). On M5 at two-track spacing a 110 um edge holds about 1,145 pin slots, so the ports use less than half of them. The partition routes on M1 to M6 and brings its supplies up to M6.
+The four data macros stand in a row along the edge away from the spine. Each macro has all its pins on one side on M4, so they are mirrored in pairs with their pin edges facing each other across a column of tag compare and lane logic. Each tag macro sits beside its data macro with its pins toward the compare. The reorder slots and port registers lie along the spine edge, and all ports are on that edge (478 pins). On M5 at two-track spacing a 116.64 um edge holds about 1,215 pin slots, so the ports use less than half of them. The partition's outline, with a 0.54 um margin around the core, is 117.72 um square. The partition routes on M1 to M6 and brings its supplies up to M6.
 
 Block outline and spine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions stand in two rows of four with the spine between the rows and channels of 12 um between the columns. Column ``c``, counted from the west, holds head ``2c`` in the north row and head ``2c + 1`` in the south row. The north row is mirrored about the x axis so that its pins face the spine. Query order then follows the collection chain from west to east. The die is ``4 × 110 + 3 × 12 = 476`` um wide and ``2 × 110 + 40 = 260`` um tall.
+The partitions stand in two rows of four with the spine between the rows and channels of 12 um between the columns. Column ``c``, counted from the west, holds head ``2c`` in the north row and head ``2c + 1`` in the south row. The north row is mirrored about the x axis so that its pins face the spine. Query order then follows the collection chain from west to east. The partitions are 117.72 um square (see `Partition outline`_), and the channels are set to 11.9 um, because the partitions snap to the M5 track grid. With the core margin, the die is 510.95 um wide (``4 × 117.72 + 3 × 11.9 = 506.6`` um of partitions and channels) and 279.99 um tall (``2 × 117.72 + 40 = 275.4`` um), as the floorplan of run P4 reports.
 
 The spine's height is set by its horizontal wires. If every bundle is counted at its widest, as if all crossed one cut, the spine carries about 900 wires:
 

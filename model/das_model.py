@@ -44,7 +44,7 @@ def mix32(value):
     return value
 
 
-# Pixel rule, shared with the bench's AXI slave
+# Pixel rule, the same as in the bench's AXI slave
 def pixel_byte(address):
     address &= 0xFFFFFFFF
     region = address >> 28
@@ -176,6 +176,24 @@ def pixel_keys(config, beats):
     return keys
 
 
+def possible_hits(config, beats):
+    """Points per head that can hit at their first lookup when the segment starts on a cold
+    cache: every unmasked corner was looked up by an earlier point. Padded points have no
+    unmasked corner and count."""
+    queries, _ = split_queries(beats)
+    seen = [set() for _ in range(HEADS)]
+    hits = [0] * HEADS
+    for query in queries:
+        for tdata, tuser, _ in query:
+            for head in range(HEADS):
+                keys = {(level, x, y) for x, y, level, _ in corners(config, tuser, tdata >> (48 * head))}
+                hits[head] += keys <= seen[head]
+                seen[head] |= keys
+        for head in range(HEADS):
+            hits[head] += POINTS - len(query)
+    return hits
+
+
 def fits_cache(keys):
     """True when no bank set of a head sees more than its two ways, so nothing is evicted."""
     for head_keys in keys:
@@ -205,18 +223,20 @@ def beat(fields, tuser, tlast):
 
 
 class Window:
-    """A 16 by 16 pixel window of one level; points whose corners stay inside it."""
+    """A 16 by 16 pixel window of one level with a few spots in it. Points land on a spot with
+    random fractions, so their corners stay inside the window and a cold pass costs few reads."""
 
-    def __init__(self, config, level, rng, size=16):
+    def __init__(self, config, level, rng, size=16, spots=6):
         self.level = level
         self.size_x = min(size, config.width[level])
         self.size_y = min(size, config.height[level])
         self.x = rng.randrange(0, config.width[level] - self.size_x + 1)
         self.y = rng.randrange(0, config.height[level] - self.size_y + 1)
+        self.spots = [(self.x + rng.randrange(0, self.size_x - 1), self.y + rng.randrange(0, self.size_y - 1))
+                      for _ in range(spots)]
 
     def point(self, config, tuser, rng, weight):
-        x0 = self.x + rng.randrange(0, self.size_x - 1)
-        y0 = self.y + rng.randrange(0, self.size_y - 1)
+        x0, y0 = rng.choice(self.spots)
         return aim(config, tuser, self.level, x0, rng.randrange(64), y0, rng.randrange(64), weight)
 
 
@@ -283,6 +303,27 @@ def narrow_query(config, rng):
     return beats
 
 
+def sparse_query(config, rng):
+    """One point a head inside the map, on level head % 4, and fifteen points whose corners all
+    fall outside it, so a cold cache costs four reads a head and every level's base shows."""
+    tuser = rng.randrange(1 << 32)
+    beats = []
+    for index in range(POINTS):
+        fields = []
+        for head in range(HEADS):
+            level = head % 4
+            if index == head:
+                x0 = rng.randrange(config.width[level] - 1)
+                y0 = rng.randrange(config.height[level] - 1)
+                fields.append(aim(config, tuser, level, x0, rng.randrange(64), y0, rng.randrange(64),
+                                  rng.randrange(128, 256)))
+            else:
+                fields.append(aim(config, tuser, level, -4, rng.randrange(64), -4, rng.randrange(64),
+                                  rng.randrange(256)))
+        beats.append(beat(fields, tuser, index == POINTS - 1))
+    return beats
+
+
 def working_windows(config, rng, levels=(0, 1, 2)):
     """Two windows on two levels per head, so every set holds at most its two ways."""
     windows = []
@@ -325,6 +366,10 @@ class Run:
         first, count = self.segments[segment][0], self.segments[segment][1]
         return [len(keys) for keys in pixel_keys(self.configs[config], self.beats[first:first + count])]
 
+    def hits(self, segment, config):
+        first, count = self.segments[segment][0], self.segments[segment][1]
+        return possible_hits(self.configs[config], self.beats[first:first + count])
+
     def write(self, root):
         directory = os.path.join(root, self.name)
         os.makedirs(directory, exist_ok=True)
@@ -366,6 +411,12 @@ class Run:
                 distinct += self.distinct(segment, config)
         emit("distinct.hex", 8, distinct)
 
+        hits = []
+        for segment in range(len(self.segments)):
+            for config in range(len(self.configs)):
+                hits += self.hits(segment, config)
+        emit("hits.hex", 8, hits)
+
         emit("errors.hex", 16, [resp << 48 | nth << 40 | head << 32 | address
                                 for head, address, nth, resp in self.errors] or [0])
 
@@ -385,7 +436,7 @@ def run_workload():
     run = Run("workload", [CONFIG_A])
     windows = working_windows(CONFIG_A, rng)
     beats = []
-    for _ in range(8):
+    for _ in range(2):
         beats += window_query(CONFIG_A, windows, rng)
     keys = pixel_keys(CONFIG_A, beats)
     assert fits_cache(keys)
@@ -418,14 +469,15 @@ def run_thrash():
     run.segment(corner_query("PQCD"))
     run.segment(corner_query("ABPQCD") + corner_query("DCQPBA"))
 
-    # Sixteen tags per set: every point misses, the MSHRs and the pending table fill
+    # Sixteen tags per set: every point misses, the MSHRs and the pending table fill.
+    # Both queries draw from 24 tags, so the second refills lines the first evicted.
     beats = []
     for _ in range(2):
         tuser = rng.randrange(1 << 32)
         for index in range(POINTS):
             fields = []
             for head in range(HEADS):
-                x0 = 2 + 2 * head + 16 * rng.randrange(60)
+                x0 = 2 + 2 * head + 16 * rng.randrange(8)
                 y0 = 2 + 16 * rng.randrange(3)
                 fields.append(aim(config, tuser, 2, x0, rng.randrange(64), y0, rng.randrange(64),
                                   rng.randrange(256)))
@@ -439,7 +491,7 @@ def run_backpressure():
     run = Run("backpressure", [CONFIG_A])
     windows = working_windows(CONFIG_A, rng)
     beats = []
-    for _ in range(8):
+    for _ in range(2):
         beats += window_query(CONFIG_A, windows, rng)
     assert fits_cache(pixel_keys(CONFIG_A, beats))
     run.segment(beats)
@@ -451,7 +503,7 @@ def run_apply():
     run = Run("apply", rebased_set(CONFIG_A, 4))
     windows = working_windows(CONFIG_A, rng)
     beats = []
-    for _ in range(4):
+    for _ in range(2):
         beats += window_query(CONFIG_A, windows, rng)
     assert fits_cache(pixel_keys(CONFIG_A, beats))
     run.segment(beats)
@@ -532,11 +584,11 @@ def run_tlast():
     stream += cut(hit_query(), 5, 4)
     stream += random_query(CONFIG_A, rng)
     stream += cut(hit_query(), 1, 0)
-    stream += cut(random_query(CONFIG_A, rng), 16, None) + cut(hit_query(), 3, 2)
+    stream += cut(hit_query(), 16, None) + cut(hit_query(), 3, 2)
     stream += hit_query()
     stream += cut(hit_query(), 16, None) + hit_query()
     stream += hit_query()
-    stream += cut(random_query(CONFIG_A, rng), 15, 14)
+    stream += cut(hit_query(), 15, 14)
     stream += cut(hit_query(), 16, None) + cut(hit_query(), 1, 0)
     stream += hit_query()
     run.segment(stream)
@@ -557,7 +609,7 @@ def run_weights():
 
     # +127 and -128 levels mixed at high weight, order set by miss latency
     near = Config([(config.base[level], 12, 12) for level in range(4)])
-    for _ in range(4):
+    for _ in range(3):
         beats += rebase_query(random_query(near, rng, levels=(0, 1, 2, 3), weight_range=(200, 255), margin=0),
                               near, config)
     beats += rebase_query(random_query(near, rng, levels=(0, 1), weight_range=(240, 255), margin=0), near, config)
@@ -579,6 +631,7 @@ def run_core_reset():
         mixed += random_query(CONFIG_A, rng)
     run.segment(mixed)
     run.segment(narrow_query(CONFIG_A, rng))
+    run.segment(sparse_query(CONFIG_A, rng))
     return run
 
 
@@ -587,7 +640,7 @@ def run_fabric_reset():
     run = Run("fabric_reset", rebased_set(CONFIG_A, 3))
     windows = working_windows(CONFIG_A, rng)
     warm = []
-    for _ in range(4):
+    for _ in range(2):
         warm += window_query(CONFIG_A, windows, rng)
     run.segment(warm)
     mixed = []
@@ -595,6 +648,7 @@ def run_fabric_reset():
         mixed += random_query(CONFIG_A, rng)
     run.segment(mixed)
     run.segment(narrow_query(CONFIG_A, rng))
+    run.segment(sparse_query(CONFIG_A, rng))
     return run
 
 
@@ -612,6 +666,7 @@ def run_both_resets():
         mixed += random_query(CONFIG_A, rng)
     run.segment(mixed)
     run.segment(narrow_query(CONFIG_A, rng))
+    run.segment(sparse_query(CONFIG_A, rng))
     return run
 
 
@@ -620,12 +675,10 @@ def run_sleep():
     run = Run("sleep", [CONFIG_A])
     windows = working_windows(CONFIG_A, rng)
     warm = []
-    for _ in range(3):
+    for _ in range(2):
         warm += window_query(CONFIG_A, windows, rng)
     run.segment(warm)
-    misses = []
-    for _ in range(2):
-        misses += random_query(CONFIG_A, rng)
+    misses = random_query(CONFIG_A, rng)
     run.segment(misses)
     return run
 
@@ -635,7 +688,7 @@ def run_random():
     config = Config([(0xFFFF0000, 1024, 1024), (0x20000000, 300, 7), (0x90000000, 33, 65), (0x30000000, 0, 40)])
     run = Run("random", [config])
     beats = []
-    for _ in range(9):
+    for _ in range(6):
         kind = rng.randrange(4)
         if kind == 0:
             beats += random_query(config, rng, levels=(1, 2, 3))

@@ -2,7 +2,7 @@
 package das_pkg;
 
   // lanes per partition, 4 to 8 accepted; a point takes 16 / LANES cycles
-  localparam int LANES = 8;
+  localparam int LANES = 4;
 
   localparam int HEADS = 8;
   localparam int BANKS = 4;

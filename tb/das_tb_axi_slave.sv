@@ -1,6 +1,6 @@
 // Scratchpad model: AXI4 read slave with random latency, reordering and error responses
 //
-// Pixels come from the shared hash of the byte address. Every read is answered once,
+// Pixels come from the reference model's hash of the byte address. Every read is answered once,
 // after a random latency, and any read whose time has come may go next, so responses
 // reorder across IDs. Listed reads get an error response instead. The slave is reset
 // with ARESETn, which is the design's core_rst_n, and then forgets every open read.
@@ -45,6 +45,7 @@ module das_tb_axi_slave (
   bit          lowest_first = 1'b0;
   bit          stray_request = 1'b0;
   logic [4:0]  stray_id = 5'd0;
+  int unsigned stray_percent = 0;
 
   // Error list
   logic [63:0] errors [0:ERROR_MAX-1];
@@ -94,6 +95,13 @@ module das_tb_axi_slave (
         errors_sent++;
       end
     return response;
+  endfunction
+
+  function automatic logic [4:0] unused_id(input logic [31:0] ids);
+    for (int id = 31; id >= 0; id--)
+      if (!ids[id])
+        return 5'(id);
+    return 5'd0;
   endfunction
 
   function automatic int choose();
@@ -155,6 +163,12 @@ module das_tb_axi_slave (
           rresp <= pending[index].resp;
           rdata <= pending[index].data;
           pending.delete(index);
+        end else if (stray_percent != 0 && random_percent(stray_percent)) begin
+          rvalid <= 1'b1;
+          rlast <= 1'b1;
+          rid <= unused_id(ids);
+          rresp <= 2'b00;
+          rdata <= {random_word(), random_word(), random_word(), random_word()};
         end
       end
       outstanding_ids <= ids;
@@ -193,11 +207,7 @@ module das_tb_axi_slave (
 
   // A stray response takes an ID with no read open
   task automatic send_stray();
-    for (int id = 31; id >= 0; id--)
-      if (!outstanding_ids[id]) begin
-        stray_id = 5'(id);
-        break;
-      end
+    stray_id = unused_id(outstanding_ids);
     stray_request = 1'b1;
     while (stray_request)
       @(posedge aclk);

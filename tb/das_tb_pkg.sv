@@ -1,10 +1,10 @@
-// Shared pieces of the top testbench
+// Constants, pixel rule, random numbers and error reporting of the top testbench
 `timescale 1ns/1ps
 
 package das_tb_pkg;
 
   localparam int HEADS = 8;
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int ERROR_LIMIT = 25;
 
   // Register map

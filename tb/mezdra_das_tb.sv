@@ -187,6 +187,7 @@ module mezdra_das_tb;
   logic [423:0] beat_words [0:BEAT_MAX-1];
   logic [31:0]  config_words [0:127];
   logic [31:0]  distinct [0:1023];
+  logic [31:0]  hit_bound [0:1023];
   int unsigned  close_query [BEAT_MAX];
   int unsigned  config_count = 1;
 
@@ -207,6 +208,14 @@ module mezdra_das_tb;
     return distinct[(segment * config_count + config_index) * HEADS + head];
   endfunction
 
+  // the most points of a segment, over all heads, that can hit when it starts on a cold cache
+  function automatic int unsigned segment_hit_bound(input int unsigned segment, input int unsigned config_index);
+    int unsigned total = 0;
+    for (int head = 0; head < HEADS; head++)
+      total += hit_bound[(segment * config_count + config_index) * HEADS + head];
+    return total;
+  endfunction
+
   function automatic logic [31:0] level_word(input int unsigned config_index, input int unsigned field,
                                              input int unsigned level);
     return config_words[config_index * 16 + 1 + 4 * field + level];
@@ -221,6 +230,7 @@ module mezdra_das_tb;
     $readmemh({cases, "/beats.hex"}, beat_words);
     $readmemh({cases, "/config.hex"}, config_words);
     $readmemh({cases, "/distinct.hex"}, distinct);
+    $readmemh({cases, "/hits.hex"}, hit_bound);
     config_count = info[2];
     u_scoreboard.load({cases, "/expect.hex"}, config_count);
     u_scoreboard.request(0);
@@ -638,9 +648,11 @@ module mezdra_das_tb;
 
   task automatic test_workload();
     int unsigned zero [HEADS] = '{default: 0};
+    int unsigned repeats;
     int unsigned queries;
     longint unsigned span;
     real idle_start;
+    logic [31:0] data;
 
     start_up();
     apply(0);
@@ -649,6 +661,10 @@ module mezdra_das_tb;
     settle();
     expect_cold_reads(0, 0, zero, "warm-up");
     expect_register(REG_MISS_COUNT, 32'hFFFF_FFFF, u_scratchpad.reads_total, "warm-up, MISS_COUNT");
+    read_register(REG_HIT_COUNT, data);
+    check(data <= segment_hit_bound(0, 0),
+          $sformatf("warm-up: HIT_COUNT is %0d, but at most %0d points can hit on a cold cache", data,
+                    segment_hit_bound(0, 0)));
 
     apply(0, CTRL_ENABLE | CTRL_CLEAR);
     u_scratchpad.clear_counts();
@@ -656,11 +672,12 @@ module mezdra_das_tb;
     expect_counters(0, 0, "after CLEAR");
 
     // Steady state: query 8 to query 56 of 64, all hits
+    repeats = 64 / segment_queries(0);
     measuring = 1'b1;
-    send(0, 8);
+    send(0, repeats);
     drain();
     measuring = 1'b0;
-    queries = 8 * segment_queries(0);
+    queries = repeats * segment_queries(0);
     if (last_cycles.size() != queries || first_head_cycles.size() != queries || close_cycles.size() != queries) begin
       fail($sformatf("measured %0d results for %0d queries", last_cycles.size(), queries));
     end else begin
@@ -746,7 +763,7 @@ module mezdra_das_tb;
     send(0);
     drain();
 
-    start(0, 4);
+    start(0, 32 / segment_queries(0));
     for (int i = 0; i < 3; i++) begin
       wait_core(random_range(60, 200));
       output_hold = 1'b1;
@@ -776,7 +793,7 @@ module mezdra_das_tb;
 
     u_ahb.other_percent = 20;
     u_scratchpad.latency_min = 2;
-    u_scratchpad.latency_max = 12;
+    u_scratchpad.latency_max = 6;
     start_up();
     apply(0);
     send(0);
@@ -784,7 +801,7 @@ module mezdra_das_tb;
     expect_cold_reads(0, 0, zero, "warm-up");
 
     // Configuration 1 with a flush, under continuous traffic
-    start(0, 4);
+    start(0, 8);
     wait_closed(queries_closed + 3);
     wait_core(random_range(0, 31));
     snapshot_reads(1, before_apply);
@@ -801,7 +818,7 @@ module mezdra_das_tb;
     expect_cold_reads(0, 1, zero, "after the flush");
 
     // Two applies, the second written while the first is pending
-    start(0, 2);
+    start(0, 5);
     wait_closed(queries_closed + 3);
     request_apply(2, CTRL_ENABLE | CTRL_FLUSH);
     request_apply(3, CTRL_ENABLE | CTRL_FLUSH);
@@ -812,7 +829,7 @@ module mezdra_das_tb;
 
     // Clearing ENABLE stops the stream at a query boundary, written at several phases of a query
     for (int i = 0; i < 3; i++) begin
-      start(0);
+      start(0, 3);
       configure(3, 32'h0);
       wait_core(random_range(0, 2 * QUERY_CYCLES));
       write_apply(3);
@@ -837,6 +854,17 @@ module mezdra_das_tb;
     send(0);
     drain();
     expect_cold_reads(0, 3, reads, "flush while asleep");
+
+    // Enabled with CLEAR while beats wait at the port: every later point hits and is counted
+    apply(3, 32'h0);
+    beats = beats_accepted;
+    start(0);
+    wait_core(40);
+    check(beats_accepted == beats, "beats taken while disabled, before the apply with CLEAR");
+    apply(3, CTRL_ENABLE | CTRL_CLEAR);
+    drain();
+    settle();
+    expect_counters(segment_queries(0) * 16 * HEADS, 0, "enabled with CLEAR while beats waited");
 
     // APPLY written while core_rst_n is held low
     @(posedge core_clk);
@@ -865,6 +893,7 @@ module mezdra_das_tb;
 
   task automatic test_errors();
     logic [31:0] entry;
+    int unsigned reads [HEADS];
 
     u_scratchpad.error_latency = 600;
     start_up();
@@ -921,6 +950,23 @@ module mezdra_das_tb;
     check(u_scratchpad.reads_total == 0, "reads during all-hit traffic");
     expect_status(STATUS_STRAY_RESPONSE, 1'b1, "after a stray response under traffic");
     expect_status(STATUS_READ_ERROR, 1'b0, "a stray response is not a read error");
+
+    // Stray responses in random cycles while flushing applies drain and settle. The read counts
+    // were cleared, so the listed errors are switched off: they would fail the targets' next reads.
+    u_scratchpad.error_entries = 0;
+    apply(0, CTRL_ENABLE | CTRL_CLEAR);
+    snapshot_reads(0, reads);
+    u_scratchpad.stray_percent = 50;
+    for (int i = 0; i < 8; i++)
+      apply(0, CTRL_ENABLE | CTRL_FLUSH);
+    u_scratchpad.stray_percent = 0;
+    send(2);
+    drain();
+    expect_cold_reads(2, 0, reads, "after flushes under stray responses");
+    settle();
+    expect_status(STATUS_STRAY_RESPONSE, 1'b1, "after stray responses during applies");
+    expect_status(STATUS_READ_ERROR, 1'b0, "stray responses during applies are not read errors");
+    expect_register(REG_MISS_COUNT, 32'hFFFF_FFFF, u_scratchpad.reads_total, "MISS_COUNT after stray responses");
   endtask
 
   task automatic test_tlast();
@@ -968,8 +1014,8 @@ module mezdra_das_tb;
     // Core reset alone in mid-traffic, APPLY at once or later
     u_scratchpad.latency_max = 12;
     for (int i = 0; i < 2; i++) begin
-      start(1);
-      wait_core(random_range(60, 400));
+      start(1, 1, 2);
+      wait_core(random_range(60, 300));
       fork
         core_reset_pulse();
         begin
@@ -1014,7 +1060,7 @@ module mezdra_das_tb;
       write_apply(1);
       wait_apply(2000);
       if (offset % 4 == 0 || offset == crossing) begin
-        send(2);
+        send(3);
         drain();
       end
     end
@@ -1037,7 +1083,7 @@ module mezdra_das_tb;
     drain();
 
     // Fabric reset alone under traffic, a write in the first cycle after it
-    start(0, 6);
+    start(0, 12);
     for (int i = 0; i < 2; i++) begin
       int unsigned ticket;
       logic [31:0] value;
@@ -1068,7 +1114,7 @@ module mezdra_das_tb;
     // Fabric reset during a pending apply under traffic: the core applies the snapshot
     // it saw, or nothing, never a partial one
     current = 0;
-    start(0, 100);
+    start(2, 100);
     for (int i = 0; i < 2; i++) begin
       next = (current + 1) % 3;
       after = (current + 2) % 3;
@@ -1096,7 +1142,7 @@ module mezdra_das_tb;
       post_apply(next);
       wait_fabric(offset);
       u_ahb.reset_pulse(FABRIC_RESET_CYCLES);
-      send(2);
+      send(3);
       drain();
     end
     current = (u_scoreboard.config_at(u_scoreboard.requested) + 1) % 3;
@@ -1127,8 +1173,8 @@ module mezdra_das_tb;
 
     // Both resets in mid-traffic
     for (int i = 0; i < 2; i++) begin
-      start(1);
-      wait_core(random_range(100, 400));
+      start(1, 1, 2);
+      wait_core(random_range(60, 300));
       both_reset_pulse();
       stop_source();
       expect_register(REG_APPLY, 32'hFFFF_FFFF, 32'h0, "APPLY after both resets");
@@ -1159,7 +1205,7 @@ module mezdra_das_tb;
       expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0, $sformatf("CTRL after both resets at offset %0d", offset));
       apply((offset + 1) % 2);
       if (offset % 4 == 0 || offset == crossing) begin
-        send(2);
+        send(3);
         drain();
       end
     end
