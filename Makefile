@@ -25,10 +25,34 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # One OpenROAD stage of a level: script, then log name
 stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
-RTL          := $(wildcard rtl/*.sv)
-CONSTRAINTS  := $(wildcard flow/sdc/*.sdc scripts/derate.tcl scripts/clock_layers.tcl)
-HEAD         := $(BUILD)/das_head
-TOP          := $(BUILD)/mezdra_das
+HEAD := $(BUILD)/das_head
+TOP  := $(BUILD)/mezdra_das
+
+# Input stamps
+# A stage depends on a stamp that holds the checksums of its source files. The stamp is written
+# only when they change, so a new checkout, which dates every file anew, reruns nothing.
+INPUTS_das_head_synth      = $(shell python3 scripts/design_files.py designs/das_head.json) \
+                             flow/sdc/das_head.sdc scripts/derate.tcl flow/das_head/config.mk \
+                             flow/synth/synth.tcl
+INPUTS_das_head_floorplan  = flow/tcl/floorplan_das_head.tcl flow/das_head/config.mk
+INPUTS_das_head_pdn        = flow/tcl/pdn_das_head.tcl
+INPUTS_das_head_scan       = flow/tcl/scan.tcl
+INPUTS_das_head_place      = flow/tcl/place.tcl
+INPUTS_das_head_views      = flow/tcl/abstract.tcl flow/tcl/timing_view.tcl
+INPUTS_mezdra_das_synth    = $(filter-out rtl/das_head.sv,$(shell python3 scripts/design_files.py designs/mezdra_das.json)) \
+                             flow/sdc/mezdra_das.sdc scripts/derate.tcl flow/mezdra_das/config.mk \
+                             flow/synth/synth.tcl
+INPUTS_mezdra_das_floorplan = flow/tcl/floorplan_mezdra_das.tcl flow/mezdra_das/config.mk
+INPUTS_mezdra_das_pdn      = flow/tcl/pdn_mezdra_das.tcl
+INPUTS_mezdra_das_scan     = flow/tcl/scan.tcl
+INPUTS_mezdra_das_place    = flow/tcl/place.tcl
+
+.PHONY: FORCE
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(INPUTS_$(subst /,_,$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PRECIOUS: $(BUILD)/%.inputs
 
 .PHONY: all ci-flow clean
 all: place-mezdra_das
@@ -43,20 +67,20 @@ scan-das_head: $(HEAD)/3_scan.odb
 place-das_head: $(HEAD)/3_place.odb
 abstract-das_head: $(HEAD)/views/das_head.lef
 
-$(HEAD)/1_synth.odb: $(RTL) $(CONSTRAINTS) flow/das_head/config.mk flow/synth/synth.tcl
+$(HEAD)/1_synth.odb: $(HEAD)/synth.inputs
 	$(call orfs,das_head) clean_synth synth
 	cp $(HEAD)/1_2_yosys.v $(HEAD)/1_synth.v
 
-$(HEAD)/2_floorplan.odb: $(HEAD)/1_synth.odb flow/tcl/floorplan_das_head.tcl flow/das_head/config.mk
+$(HEAD)/2_floorplan.odb: $(HEAD)/1_synth.odb $(HEAD)/floorplan.inputs
 	$(call stage,das_head,flow/tcl/floorplan_das_head.tcl,2_floorplan)
 
-$(HEAD)/2_pdn.odb: $(HEAD)/2_floorplan.odb flow/tcl/pdn_das_head.tcl
+$(HEAD)/2_pdn.odb: $(HEAD)/2_floorplan.odb $(HEAD)/pdn.inputs
 	$(call stage,das_head,flow/tcl/pdn_das_head.tcl,2_pdn)
 
-$(HEAD)/3_scan.odb: $(HEAD)/2_pdn.odb flow/tcl/scan.tcl
+$(HEAD)/3_scan.odb: $(HEAD)/2_pdn.odb $(HEAD)/scan.inputs
 	$(call stage,das_head,flow/tcl/scan.tcl,3_scan)
 
-$(HEAD)/3_place.odb: $(HEAD)/3_scan.odb flow/tcl/place.tcl
+$(HEAD)/3_place.odb: $(HEAD)/3_scan.odb $(HEAD)/place.inputs
 	$(call stage,das_head,flow/tcl/place.tcl,3_place)
 
 check-floorplan-das_head: $(HEAD)/3_place.odb
@@ -69,10 +93,41 @@ image-das_head: $(HEAD)/3_place.odb
 HEAD_VIEW_SOURCE := 3_place
 VIEW_CORNERS     := slow typical fast
 
-$(HEAD)/views/das_head.lef: $(HEAD)/$(HEAD_VIEW_SOURCE).odb flow/tcl/abstract.tcl flow/tcl/timing_view.tcl
+$(HEAD)/views/das_head.lef: $(HEAD)/$(HEAD_VIEW_SOURCE).odb $(HEAD)/views.inputs
 	$(call stage,das_head,flow/tcl/abstract.tcl,abstract) VIEW_SOURCE=$(HEAD_VIEW_SOURCE)
 	$(foreach corner,$(VIEW_CORNERS),$(call stage,das_head,flow/tcl/timing_view.tcl,view_$(corner)) \
 		VIEW_SOURCE=$(HEAD_VIEW_SOURCE) VIEW_CORNER=$(corner) &&) true
+
+# Clock tree, routing and final views of the partition
+.PHONY: cts-das_head route-global-das_head route-das_head final-das_head
+cts-das_head: $(HEAD)/4_cts.odb
+route-global-das_head: $(HEAD)/5_1_grt.odb
+route-das_head: $(HEAD)/5_2_route.odb
+final-das_head: $(HEAD)/6_final.gds
+
+$(HEAD)/4_cts.odb: $(HEAD)/3_place.odb flow/tcl/cts.tcl flow/tcl/stage_reports.tcl
+	$(call stage,das_head,flow/tcl/cts.tcl,4_cts)
+
+$(HEAD)/5_1_grt.odb: $(HEAD)/4_cts.odb flow/tcl/route_global.tcl flow/tcl/stage_reports.tcl \
+		scripts/clock_layers.tcl
+	$(call stage,das_head,flow/tcl/route_global.tcl,5_1_grt)
+
+$(HEAD)/5_2_route.odb: $(HEAD)/5_1_grt.odb flow/tcl/route_detail.tcl flow/tcl/stage_reports.tcl
+	$(call stage,das_head,flow/tcl/route_detail.tcl,5_2_route)
+
+# The trunk report fails on any trunk wire off the assigned layers, which stops the final stage
+# and keeps the routed database.
+$(HEAD)/reports/5_2_clock_layers.rpt: $(HEAD)/5_2_route.odb scripts/clock_layers.tcl
+	$(call stage,das_head,scripts/clock_layers.tcl,5_2_clock_layers) \
+		ODB_FILE=$(HEAD)/5_2_route.odb CLOCK_LAYERS_STEP=report
+	cp $(HEAD)/logs/5_2_clock_layers.log $@
+
+$(HEAD)/6_final.odb: $(HEAD)/5_2_route.odb $(HEAD)/reports/5_2_clock_layers.rpt flow/tcl/finish.tcl \
+		flow/tcl/stage_reports.tcl
+	$(call stage,das_head,flow/tcl/finish.tcl,6_final)
+
+$(HEAD)/6_final.gds: $(HEAD)/6_final.odb
+	$(call orfs,das_head) do-gds
 
 # Top level
 .PHONY: synth-mezdra_das floorplan-mezdra_das pdn-mezdra_das scan-mezdra_das place-mezdra_das
@@ -83,21 +138,20 @@ pdn-mezdra_das: $(TOP)/2_pdn.odb
 scan-mezdra_das: $(TOP)/3_scan.odb
 place-mezdra_das: $(TOP)/3_place.odb
 
-$(TOP)/1_synth.odb: $(RTL) $(CONSTRAINTS) flow/mezdra_das/config.mk flow/synth/synth.tcl \
-		$(HEAD)/views/das_head.lef
+$(TOP)/1_synth.odb: $(TOP)/synth.inputs $(HEAD)/views/das_head.lef
 	$(call orfs,mezdra_das) clean_synth synth
 	cp $(TOP)/1_2_yosys.v $(TOP)/1_synth.v
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/tcl/floorplan_mezdra_das.tcl flow/mezdra_das/config.mk
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP)/floorplan.inputs
 	$(call stage,mezdra_das,flow/tcl/floorplan_mezdra_das.tcl,2_floorplan)
 
-$(TOP)/2_pdn.odb: $(TOP)/2_floorplan.odb flow/tcl/pdn_mezdra_das.tcl
+$(TOP)/2_pdn.odb: $(TOP)/2_floorplan.odb $(TOP)/pdn.inputs
 	$(call stage,mezdra_das,flow/tcl/pdn_mezdra_das.tcl,2_pdn)
 
-$(TOP)/3_scan.odb: $(TOP)/2_pdn.odb flow/tcl/scan.tcl
+$(TOP)/3_scan.odb: $(TOP)/2_pdn.odb $(TOP)/scan.inputs
 	$(call stage,mezdra_das,flow/tcl/scan.tcl,3_scan)
 
-$(TOP)/3_place.odb: $(TOP)/3_scan.odb flow/tcl/place.tcl
+$(TOP)/3_place.odb: $(TOP)/3_scan.odb $(TOP)/place.inputs
 	$(call stage,mezdra_das,flow/tcl/place.tcl,3_place)
 
 check-floorplan-mezdra_das: $(TOP)/3_place.odb
@@ -105,6 +159,37 @@ check-floorplan-mezdra_das: $(TOP)/3_place.odb
 
 image-mezdra_das: $(TOP)/3_place.odb
 	xvfb-run -a $(call stage,mezdra_das,flow/tcl/image.tcl,image)
+
+# Clock tree, routing and final views of the top
+.PHONY: cts-mezdra_das route-global-mezdra_das route-mezdra_das final-mezdra_das
+cts-mezdra_das: $(TOP)/4_cts.odb
+route-global-mezdra_das: $(TOP)/5_1_grt.odb
+route-mezdra_das: $(TOP)/5_2_route.odb
+final-mezdra_das: $(TOP)/6_final.gds
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/tcl/cts.tcl flow/tcl/stage_reports.tcl
+	$(call stage,mezdra_das,flow/tcl/cts.tcl,4_cts)
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tcl/route_global.tcl flow/tcl/stage_reports.tcl \
+		scripts/clock_layers.tcl
+	$(call stage,mezdra_das,flow/tcl/route_global.tcl,5_1_grt)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tcl/route_detail.tcl flow/tcl/stage_reports.tcl
+	$(call stage,mezdra_das,flow/tcl/route_detail.tcl,5_2_route)
+
+# The trunk report fails on any trunk wire off the assigned layers, which stops the final stage
+# and keeps the routed database.
+$(TOP)/reports/5_2_clock_layers.rpt: $(TOP)/5_2_route.odb scripts/clock_layers.tcl
+	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_2_clock_layers) \
+		ODB_FILE=$(TOP)/5_2_route.odb CLOCK_LAYERS_STEP=report
+	cp $(TOP)/logs/5_2_clock_layers.log $@
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/reports/5_2_clock_layers.rpt flow/tcl/finish.tcl \
+		flow/tcl/stage_reports.tcl
+	$(call stage,mezdra_das,flow/tcl/finish.tcl,6_final)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
+	$(call orfs,mezdra_das) do-gds
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head
@@ -116,3 +201,34 @@ clean:
 .PHONY: model
 model:
 	$(MAKE) -C model BUILD=$(BUILD)
+
+# Own checks
+# Each covers a target that the sign-off command does not measure, and fails on a miss. They
+# judge the final databases; CHECK_STAGE=3_place runs them on the placed ones.
+CHECK_STAGE ?= 6_final
+.PHONY: own-checks reset-four-state utilization-channels idle-power
+.PHONY: scan-shift-das_head scan-shift-mezdra_das slvt-share-das_head slvt-share-mezdra_das
+
+own-checks: reset-four-state scan-shift-das_head scan-shift-mezdra_das slvt-share-das_head \
+	slvt-share-mezdra_das utilization-channels idle-power
+
+reset-four-state:
+	python3 scripts/reset_four_state.py --out $(BUILD)/reset_four_state
+
+scan-shift-das_head scan-shift-mezdra_das: scan-shift-%:
+	SCAN_WORK=$(BUILD)/scan/$* bash scripts/scan_shift.sh $* $(BUILD)/$*/$(CHECK_STAGE).odb
+
+slvt-share-das_head slvt-share-mezdra_das: slvt-share-%:
+	$(call stage,$*,scripts/slvt_share.tcl,slvt_share) CHECK_DB=$(BUILD)/$*/$(CHECK_STAGE).odb
+
+utilization-channels:
+	$(call stage,mezdra_das,scripts/utilization_channels.tcl,utilization_channels) \
+		CHECK_DB=$(TOP)/2_floorplan.odb
+
+# Idle power needs the bench's sign-off folder for its simulation command.
+idle-power:
+	bash scripts/idle_power.sh $(BUILD)/idle_power $(BUILD)/signoff/mezdra_das
+	$(call stage,das_head,scripts/idle_power.tcl,idle_power) IDLE_POWER_DIR=$(BUILD)/idle_power \
+		CHECK_DB=$(HEAD)/$(CHECK_STAGE).odb
+	$(call stage,mezdra_das,scripts/idle_power.tcl,idle_power) IDLE_POWER_DIR=$(BUILD)/idle_power \
+		CHECK_DB=$(TOP)/$(CHECK_STAGE).odb

@@ -94,15 +94,19 @@ In shift mode a chain runs from a north pin of the top, over the top's wiring, i
      - Outside in ``shift``
      - Outside in ``func``
    * - Top
-     - ``scan_en``, ``scan_in``, ``scan_out``, ``head_scan_in``, ``head_scan_out``
+     - ``scan_in``, ``scan_out``, ``head_scan_in``, ``head_scan_out``
      - 4,000 ps
-     - 0 ps
+     - 300 ps
+   * - Top
+     - ``scan_en``
+     - 4,000 ps
+     - 545 ps
    * - Partition
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 6,000 ps
-     - 0 ps
+     - 545 ps
 
-The chains carry no data in functional mode. The scan ports are still constrained there, with no outside delay, so that no endpoint is left untimed, and the whole period is available inside.
+The chains carry no data in functional mode, but the scan flop's setup check on its scan input holds whatever the scan enable is, so the chains are timed at the functional period as well. A partition's scan ports take the same 60% outside share as its other ports. At the top the scan pins are held static in functional mode, and 300 ps outside leaves room for the wire from the north pins across the north row of partitions to the south row. The top's fourth chain holds the ``fabric_clk`` flops (the scan stitching sorts the clock domains by name and gives the last chains to ``fabric_clk``), so ``scan_in[3]`` and ``scan_out[3]`` are timed against ``fabric_clk``.
 
 Electrical limits
 -----------------

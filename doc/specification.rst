@@ -3,7 +3,7 @@ Mezdra-DAS specification
 
 Mezdra-DAS is the sampling cache of deformable attention in the perception NPU. For every query, each of eight attention heads samples sixteen points of a four-level feature map at learned offsets around the query's reference point. The block interpolates each point bilinearly from its four neighbouring pixels, weights it with the point's attention weight and sums the sixteen points into one 16-channel result per head. Pixels are fetched from the scratchpad on a miss and kept in a small cache in each head, because neighbouring points and queries reuse most of them.
 
-The ports, formats, registers, resets and ordering rules are given in the Mezdra-DAS interface. This document describes how the block is built and derives its main sizes. No synthesis has been run yet, so every area, timing and power figure below is a first cut, to be replaced by measured figures after the first synthesis. Figures that rest on the SRAM macros' typical-only models are estimates.
+The ports, formats, registers, resets and ordering rules are given in the Mezdra-DAS interface. This document describes how the block is built and derives its main sizes. A figure that names a run was measured in that run (see the runs table in ``runs/``), and the others are first cuts from the plan. Figures that rest on the SRAM macros' typical-only models are estimates.
 
 Function
 --------
@@ -394,6 +394,36 @@ The known long paths are the tag compare, the lane tree with its accumulation, t
 Verification
 ------------
 
-The reference model (``model/``, Python) computes results from the formulas of the Mezdra-DAS interface and writes the testbench's vectors. The top-level testbench carries an AXI4 read slave with random latency, reordering across IDs and error responses. Its runs are ``workload`` (sustained all-hit traffic with an idle window, measuring the rate of the block and of head 7), ``thrash``, ``backpressure``, ``apply_flush``, ``errors``, ``tlast``, ``weights``, ``reset_core``, ``reset_fabric``, ``reset_both``, ``sleep`` and ``random``. The table of the Mezdra-DAS design review names the run that covers each finding.
+The reference model (``model/``, Python) computes results from the formulas of the Mezdra-DAS interface and writes the testbench's vectors. The top-level testbench carries an AXI4 read slave with random latency, reordering across IDs and error responses. Its runs are ``workload`` (sustained all-hit traffic with an idle window, measuring the rate of the block and of head 7), ``thrash``, ``backpressure``, ``apply``, ``errors``, ``tlast``, ``weights``, ``core_reset``, ``fabric_reset``, ``both_resets``, ``sleep`` and ``random`` (``+test=NAME``). The table of the Mezdra-DAS design review names the run that covers each finding.
+
+Our own checks cover what the sign-off command does not measure. Each prints one ``PASS`` or ``FAIL`` line and stops ``make`` on a miss or on anything that it cannot read, and each was seen to fail on a bad input. ``make own-checks`` runs them all on the final databases, and ``CHECK_STAGE=3_place`` runs them on the placed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script and target
+     - What it judges
+   * - Four-state reset
+     - ``scripts/reset_four_state.py``, ``make reset-four-state``
+     - No control output of either level is X or Z after both resets at their minimum lengths
+   * - Scan shift
+     - ``scripts/scan_shift.sh``, ``make scan-shift-LEVEL``
+     - Every chain of the level's netlist shifts a pattern from ``scan_in`` to ``scan_out`` in exactly its traced length, with the inversions counted
+   * - SLVT share
+     - ``scripts/slvt_share.tcl``, ``make slvt-share-LEVEL``
+     - SLVT cells at most 32% of the level's standard cells
+   * - Channels
+     - ``scripts/utilization_channels.tcl``, ``make utilization-channels``
+     - Channels between the partition columns at most 12 um and free of other macros, and the spine height. The partition's starting utilization is held by the floorplan check in CI.
+   * - Idle power
+     - ``scripts/idle_power.sh`` and ``scripts/idle_power.tcl``, ``make idle-power``
+     - Standard-cell power in the workload run's idle window at most 15% of that in its load window
+
+Icarus cannot compile the RTL itself, because it rejects variable indices into multi-dimensional packed arrays, so the four-state check has Yosys elaborate the RTL with ``read_slang`` and write it out as plain Verilog. No register gets an initial value, and the script fails if the written netlist holds one or if no control output is unknown at time zero. The SRAM wrappers keep their macros as black boxes, which the simulation fills with the models in ``sim/``, and the clock gate cell gets a behavioural latch model in ``tb/reset/``. Data outputs (``miss_data``, ``res_data``, ``m_axis_tdata``, ``m_axis_tid``, ``m_axi_araddr``, ``m_axi_arid``, ``ahb_hrdata``) may be unknown while their valid is low and are not checked. The converted netlist is more pessimistic than the RTL where a multiplexer select is unknown, so an unknown that the check reports is traced to the RTL before it is recorded.
+
+The scan shift check traces each chain in the database from ``scan_in[k]`` through the flops' SI and QN pins to ``scan_out[k]``, writes the netlist, and simulates it in Icarus with cell models that Yosys builds from the slow Liberty files. It holds ``scan_en`` high, runs each clock domain alone, and shifts a pattern with a marker bit through every chain. The simulation has no delays, so shift timing is left to static timing in ``shift`` mode.
+
+The idle power check simulates the workload run with a trace of each window, puts each register's activity on the flop of the same name in the database, and lets the tool propagate it through the logic. On a database without a clock tree the clock power is missing, so only the final database gives the figure that counts.
 
 The miss protocol between partition and top, and the bank pipeline cycle by cycle, each have a Murphi model, which ``make model`` runs outside CI. The models run at the smallest size at which requests collide: one bank with one set of two ways, two MSHRs and two pending entries, with the 28-bit tag word as one unit. The protocol model asserts that every waiting MSHR has exactly one request or response in flight, that a read carries its MSHR's pixel, that no two matchable MSHRs hold one pixel, that no cached pixel is fetched, that no pixel is in two ways, and that every corner completes. In it, the parts of the core domain enter and leave reset in any order that the spine allows, and the reset pin is released only after all have been in reset together, which the minimum reset length guarantees. Both models pass, and the sizes, state counts and the rules they fixed for the RTL are in the Mezdra-DAS protocol models document.

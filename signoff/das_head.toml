@@ -4,8 +4,8 @@ design = "designs/das_head.json"
 
 [files]
 synth = "build/das_head/1_synth.v"
-odb = "build/das_head/final.odb"
-gds = "build/das_head/final.gds"
+odb = "build/das_head/6_final.odb"
+gds = "build/das_head/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/mezdra_das/1_synth.v"
-odb = "build/mezdra_das/final.odb"
-gds = "build/mezdra_das/final.gds"
+odb = "build/mezdra_das/6_final.odb"
+gds = "build/mezdra_das/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,7 @@ model = ["sim/fakeram7_64x28.v"]
 [[macro]]
 name = "das_head"
 lef = "build/das_head/views/das_head.lef"
-gds = "build/das_head/final.gds"
+gds = "build/das_head/6_final.gds"
 lib = { slow = "build/das_head/views/das_head_slow.lib", typical = "build/das_head/views/das_head_typical.lib", fast = "build/das_head/views/das_head_fast.lib" }
 
 [[inserted]]
@@ -45,8 +45,8 @@ to_ns = "load_end_ns"
 [[timing.port]]
 name = "*scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.545]
-output_ns = [0.0, 0.545]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

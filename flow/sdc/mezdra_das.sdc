@@ -93,21 +93,31 @@ set_input_delay {*}$core_arrival -min 0 $south_inputs
 set_output_delay {*}$core_arrival -max 500 $south_outputs
 set_output_delay {*}$core_arrival -min 0 $south_outputs
 
-# core_clk: test
+# core_clk and fabric_clk: test
 # In shift the tester and pads take 4000 ps outside, and 2000 ps of wire
 # from the north pins to a partition leave it 4000 ps inside. In func the
-# scan ports take 60% of the period outside, as the partition's ports do.
+# scan ports are held static, and 300 ps outside leaves room for the wire
+# from the north pins to the far row of partitions. Chain 3 holds the
+# fabric_clk flops, so its ports are timed against fabric_clk.
 if {$mode eq "shift"} {
   set scan_delay 4000
+  set scan_en_delay 4000
 } else {
-  set scan_delay 545
+  set scan_delay 300
+  set scan_en_delay 545
 }
-set scan_inputs [get_ports {scan_en scan_in* head_scan_in*}]
-set scan_outputs [get_ports {scan_out* head_scan_out*}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] head_scan_in*}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] head_scan_out*}]
 set_input_delay {*}$core_arrival -max $scan_delay $scan_inputs
 set_input_delay {*}$core_arrival -min 0 $scan_inputs
 set_output_delay {*}$core_arrival -max $scan_delay $scan_outputs
 set_output_delay {*}$core_arrival -min 0 $scan_outputs
+set_input_delay {*}$fabric_arrival -max $scan_delay [get_ports {scan_in[3]}]
+set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$fabric_arrival -max $scan_delay [get_ports {scan_out[3]}]
+set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[3]}]
+set_input_delay {*}$core_arrival -max $scan_en_delay [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 
 # fabric_clk: configuration, north edge
 set north_inputs [get_ports -filter "direction == input" ahb_*]

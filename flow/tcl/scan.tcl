@@ -146,6 +146,13 @@ set domains {}
 foreach flop $flops {
   dict lappend domains [clock_port [[$flop findITerm CLK] getNet]] $flop
 }
+# Domains go in order of their clock's name, so at the top core_clk takes the first chains and
+# fabric_clk the last, as the SDC times their ports.
+set sorted {}
+foreach clock [lsort [dict keys $domains]] {
+  dict set sorted $clock [dict get $domains $clock]
+}
+set domains $sorted
 if {[dict size $domains] > $chains} {
   error "[dict size $domains] clock domains for $chains chains"
 }

@@ -1,0 +1,100 @@
+# Global route, design and timing repair on routed parasitics
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_reports.tcl]
+read_db $::env(RESULTS_DIR)/4_cts.odb
+read_sdc $::env(RESULTS_DIR)/4_cts.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Layers
+# The platform reserves 25% of every routing layer. M2 and M3 also carry the access to the
+# cells' M1 pins, so the global route gets less of them (ROUTING_LAYER_ADJUSTMENTS), which leaves
+# the detailed router room there.
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Clock trunk above the last buffer level on the level's assigned layers
+source $::env(PROJECT_ROOT)/scripts/clock_layers.tcl
+
+# Global route
+# Overflow stops the stage, with the congestion report and a database to inspect.
+set congestion_report $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+pin_access
+set route_failed [catch {
+  tee -variable route_log [list global_route -congestion_report_file $congestion_report \
+    -congestion_iterations 30 -verbose]
+} route_error]
+if {$route_failed} {
+  write_db $::env(RESULTS_DIR)/5_1_grt_failed.odb
+  error "global route: $route_error (see $congestion_report)"
+}
+
+# Overflow from the last congestion table
+set totals [regexp -all -inline -line \
+  {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log]
+if {![llength $totals]} {
+  error "global route: no congestion table in the log"
+}
+set overflow [lindex $totals end]
+if {$overflow > 0} {
+  error "global route: overflow $overflow"
+}
+
+# Design repair
+# Slew and capacitance go to 10% under the limits, since the detailed route adds detours.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Timing repair
+# Setup in func, hold with scan_en free, as after the clock tree
+estimate_parasitics -global_routing
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+  set_case_analysis 0 $scan_enable
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Setup repair removes buffers and can break the slew limit again, so the design rules are
+# repaired once more before the final incremental route.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+
+# Antennas
+# The check finds what the technology LEF's rules allow. Any violation is repaired with diodes
+# and routed again.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 5
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.rpt]
+  if {$antenna_nets > 0} {
+    error "global route: $antenna_nets nets break the antenna rules after repair"
+  }
+}
+
+global_connect
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+set summary [open $::env(REPORTS_DIR)/5_1_grt_summary.rpt a]
+puts $summary [format "%-34s %12d" "global route overflow" $overflow]
+puts $summary [format "%-34s %12d" "antenna violations" $antenna_nets]
+close $summary
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
