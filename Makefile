@@ -46,6 +46,16 @@ INPUTS_mezdra_das_floorplan = flow/tcl/floorplan_mezdra_das.tcl flow/mezdra_das/
 INPUTS_mezdra_das_pdn      = flow/tcl/pdn_mezdra_das.tcl
 INPUTS_mezdra_das_scan     = flow/tcl/scan.tcl
 INPUTS_mezdra_das_place    = flow/tcl/place.tcl
+INPUTS_das_head_cts          = flow/tcl/cts.tcl flow/tcl/stage_reports.tcl
+INPUTS_das_head_grt          = flow/tcl/route_global.tcl flow/tcl/stage_reports.tcl scripts/clock_layers.tcl
+INPUTS_das_head_route        = flow/tcl/route_detail.tcl flow/tcl/stage_reports.tcl
+INPUTS_das_head_clock_layers = scripts/clock_layers.tcl
+INPUTS_das_head_final        = flow/tcl/finish.tcl flow/tcl/stage_reports.tcl
+INPUTS_mezdra_das_cts          = $(INPUTS_das_head_cts)
+INPUTS_mezdra_das_grt          = $(INPUTS_das_head_grt)
+INPUTS_mezdra_das_route        = $(INPUTS_das_head_route)
+INPUTS_mezdra_das_clock_layers = $(INPUTS_das_head_clock_layers)
+INPUTS_mezdra_das_final        = $(INPUTS_das_head_final)
 
 .PHONY: FORCE
 $(BUILD)/%.inputs: FORCE
@@ -105,25 +115,23 @@ route-global-das_head: $(HEAD)/5_1_grt.odb
 route-das_head: $(HEAD)/5_2_route.odb
 final-das_head: $(HEAD)/6_final.gds
 
-$(HEAD)/4_cts.odb: $(HEAD)/3_place.odb flow/tcl/cts.tcl flow/tcl/stage_reports.tcl
+$(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(HEAD)/cts.inputs
 	$(call stage,das_head,flow/tcl/cts.tcl,4_cts)
 
-$(HEAD)/5_1_grt.odb: $(HEAD)/4_cts.odb flow/tcl/route_global.tcl flow/tcl/stage_reports.tcl \
-		scripts/clock_layers.tcl
+$(HEAD)/5_1_grt.odb: $(HEAD)/4_cts.odb $(HEAD)/grt.inputs
 	$(call stage,das_head,flow/tcl/route_global.tcl,5_1_grt)
 
-$(HEAD)/5_2_route.odb: $(HEAD)/5_1_grt.odb flow/tcl/route_detail.tcl flow/tcl/stage_reports.tcl
+$(HEAD)/5_2_route.odb: $(HEAD)/5_1_grt.odb $(HEAD)/route.inputs
 	$(call stage,das_head,flow/tcl/route_detail.tcl,5_2_route)
 
 # The trunk report fails on any trunk wire off the assigned layers, which stops the final stage
 # and keeps the routed database.
-$(HEAD)/reports/5_2_clock_layers.rpt: $(HEAD)/5_2_route.odb scripts/clock_layers.tcl
+$(HEAD)/reports/5_2_clock_layers.rpt: $(HEAD)/5_2_route.odb $(HEAD)/clock_layers.inputs
 	$(call stage,das_head,scripts/clock_layers.tcl,5_2_clock_layers) \
 		ODB_FILE=$(HEAD)/5_2_route.odb CLOCK_LAYERS_STEP=report
 	cp $(HEAD)/logs/5_2_clock_layers.log $@
 
-$(HEAD)/6_final.odb: $(HEAD)/5_2_route.odb $(HEAD)/reports/5_2_clock_layers.rpt flow/tcl/finish.tcl \
-		flow/tcl/stage_reports.tcl
+$(HEAD)/6_final.odb: $(HEAD)/5_2_route.odb $(HEAD)/reports/5_2_clock_layers.rpt $(HEAD)/final.inputs
 	$(call stage,das_head,flow/tcl/finish.tcl,6_final)
 
 $(HEAD)/6_final.gds: $(HEAD)/6_final.odb
@@ -167,25 +175,23 @@ route-global-mezdra_das: $(TOP)/5_1_grt.odb
 route-mezdra_das: $(TOP)/5_2_route.odb
 final-mezdra_das: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/tcl/cts.tcl flow/tcl/stage_reports.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.inputs
 	$(call stage,mezdra_das,flow/tcl/cts.tcl,4_cts)
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/tcl/route_global.tcl flow/tcl/stage_reports.tcl \
-		scripts/clock_layers.tcl
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/grt.inputs
 	$(call stage,mezdra_das,flow/tcl/route_global.tcl,5_1_grt)
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/tcl/route_detail.tcl flow/tcl/stage_reports.tcl
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/route.inputs
 	$(call stage,mezdra_das,flow/tcl/route_detail.tcl,5_2_route)
 
 # The trunk report fails on any trunk wire off the assigned layers, which stops the final stage
 # and keeps the routed database.
-$(TOP)/reports/5_2_clock_layers.rpt: $(TOP)/5_2_route.odb scripts/clock_layers.tcl
+$(TOP)/reports/5_2_clock_layers.rpt: $(TOP)/5_2_route.odb $(TOP)/clock_layers.inputs
 	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_2_clock_layers) \
 		ODB_FILE=$(TOP)/5_2_route.odb CLOCK_LAYERS_STEP=report
 	cp $(TOP)/logs/5_2_clock_layers.log $@
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/reports/5_2_clock_layers.rpt flow/tcl/finish.tcl \
-		flow/tcl/stage_reports.tcl
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/reports/5_2_clock_layers.rpt $(TOP)/final.inputs
 	$(call stage,mezdra_das,flow/tcl/finish.tcl,6_final)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb
@@ -193,6 +199,18 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head
+
+# Whole sign-off from a clean checkout: both levels to GDS, the top with the routed partition's
+# views, then the command at each level and the own checks. Every part runs, and any failure
+# fails the target.
+.PHONY: signoff
+signoff:
+	$(MAKE) HEAD_VIEW_SOURCE=6_final final-das_head final-mezdra_das
+	status=0; \
+	signoff run signoff/das_head.toml || status=1; \
+	signoff run signoff/mezdra_das.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(HEAD) $(TOP)

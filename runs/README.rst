@@ -94,3 +94,58 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 9,366
      - dcc4fc8
      - ``p2_das_head_place.rst``
+   * - S3
+     - das_head
+     - synthesis at 8 and at 4 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,315 (8 lanes), 7,631 (4 lanes)
+     - 0df7cb1, c6f63d0
+     - ``s3_lanes.rst``
+   * - P3
+     - das_head
+     - placement (ideal clocks), 8 lanes
+     - +12.1
+     - 0
+     - 
+     - 
+     - 
+     - 9,434
+     - 0df7cb1
+     - ``p3_das_head_place.rst``
+   * - P3
+     - das_head
+     - placement (ideal clocks), 4 lanes
+     - -26.9
+     - -407.6
+     - 
+     - 
+     - 
+     - 8,727
+     - c6f63d0
+     - ``p3_das_head_place.rst``
+   * - P4
+     - mezdra_das
+     - placement (ideal clocks, partition views of P3)
+     - -117.1
+     - -4,069.2
+     - 
+     - 
+     - 
+     - 119,419 with the eight partitions
+     - e6525cf
+     - ``p4_top_place.rst``
+   * - C1
+     - das_head
+     - clock tree and global route
+     - -36.9
+     - -563.8
+     - -26.6 (fast)
+     - 0
+     - 
+     - 9,577
+     - e6525cf
+     - ``c1_das_head_route.rst``
