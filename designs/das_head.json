@@ -73,7 +73,7 @@
       "+test=weights",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=both_resets +seed=7",
+      "+test=both_resets +seed=7 +verilator+rand+reset+2",
       "+test=sleep",
       "+test=random +seed=3"
     ],

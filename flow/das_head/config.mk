@@ -67,6 +67,7 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 # clusters without crowding the routing.
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

@@ -61,6 +61,7 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 # converged at 0.60.
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair puts buffers on long nets where the wire runs, over the partitions too, where there are
 # no rows. Legalization may move them to the nearest channel or spine row, up to half a

@@ -49,7 +49,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # buffer at the edge, since the spine drives and loads it from outside.
 remove_buffers
 buffer_ports
-set placement_modes {-routability_driven}
+set placement_modes {}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placement_modes -routability_driven
+}
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend placement_modes -timing_driven
 }
