@@ -108,35 +108,6 @@ $(HEAD)/views/das_head.lef: $(HEAD)/$(HEAD_VIEW_SOURCE).odb $(HEAD)/views.inputs
 	$(foreach corner,$(VIEW_CORNERS),$(call stage,das_head,flow/tcl/timing_view.tcl,view_$(corner)) \
 		VIEW_SOURCE=$(HEAD_VIEW_SOURCE) VIEW_CORNER=$(corner) &&) true
 
-# Clock tree, routing and final views of the partition
-.PHONY: cts-das_head route-global-das_head route-das_head final-das_head
-cts-das_head: $(HEAD)/4_cts.odb
-route-global-das_head: $(HEAD)/5_1_grt.odb
-route-das_head: $(HEAD)/5_2_route.odb
-final-das_head: $(HEAD)/6_final.gds
-
-$(HEAD)/4_cts.odb: $(HEAD)/3_place.odb $(HEAD)/cts.inputs
-	$(call stage,das_head,flow/tcl/cts.tcl,4_cts)
-
-$(HEAD)/5_1_grt.odb: $(HEAD)/4_cts.odb $(HEAD)/grt.inputs
-	$(call stage,das_head,flow/tcl/route_global.tcl,5_1_grt)
-
-$(HEAD)/5_2_route.odb: $(HEAD)/5_1_grt.odb $(HEAD)/route.inputs
-	$(call stage,das_head,flow/tcl/route_detail.tcl,5_2_route)
-
-# The trunk report fails on any trunk wire off the assigned layers, which stops the final stage
-# and keeps the routed database.
-$(HEAD)/reports/5_2_clock_layers.rpt: $(HEAD)/5_2_route.odb $(HEAD)/clock_layers.inputs
-	$(call stage,das_head,scripts/clock_layers.tcl,5_2_clock_layers) \
-		ODB_FILE=$(HEAD)/5_2_route.odb CLOCK_LAYERS_STEP=report
-	cp $(HEAD)/logs/5_2_clock_layers.log $@
-
-$(HEAD)/6_final.odb: $(HEAD)/5_2_route.odb $(HEAD)/reports/5_2_clock_layers.rpt $(HEAD)/final.inputs
-	$(call stage,das_head,flow/tcl/finish.tcl,6_final)
-
-$(HEAD)/6_final.gds: $(HEAD)/6_final.odb
-	$(call orfs,das_head) do-gds
-
 # Top level
 .PHONY: synth-mezdra_das floorplan-mezdra_das pdn-mezdra_das scan-mezdra_das place-mezdra_das
 .PHONY: check-floorplan-mezdra_das image-mezdra_das
@@ -168,34 +139,39 @@ check-floorplan-mezdra_das: $(TOP)/3_place.odb
 image-mezdra_das: $(TOP)/3_place.odb
 	xvfb-run -a $(call stage,mezdra_das,flow/tcl/image.tcl,image)
 
-# Clock tree, routing and final views of the top
-.PHONY: cts-mezdra_das route-global-mezdra_das route-mezdra_das final-mezdra_das
-cts-mezdra_das: $(TOP)/4_cts.odb
-route-global-mezdra_das: $(TOP)/5_1_grt.odb
-route-mezdra_das: $(TOP)/5_2_route.odb
-final-mezdra_das: $(TOP)/6_final.gds
+# Clock tree, routing and final views, at both levels
+LEVELS := das_head mezdra_das
+.PHONY: $(foreach stage,cts route-global route final,$(addprefix $(stage)-,$(LEVELS)))
+$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/4_cts.odb
+$(addprefix route-global-,$(LEVELS)): route-global-%: $(BUILD)/%/5_1_grt.odb
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/5_2_route.odb
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.inputs
-	$(call stage,mezdra_das,flow/tcl/cts.tcl,4_cts)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/cts.inputs
+	$(call stage,$*,flow/tcl/cts.tcl,4_cts)
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/grt.inputs
-	$(call stage,mezdra_das,flow/tcl/route_global.tcl,5_1_grt)
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/grt.inputs
+	$(call stage,$*,flow/tcl/route_global.tcl,5_1_grt)
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(TOP)/route.inputs
-	$(call stage,mezdra_das,flow/tcl/route_detail.tcl,5_2_route)
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb $(BUILD)/%/route.inputs
+	$(call stage,$*,flow/tcl/route_detail.tcl,5_2_route)
 
 # The trunk report fails on any trunk wire off the assigned layers, which stops the final stage
 # and keeps the routed database.
-$(TOP)/reports/5_2_clock_layers.rpt: $(TOP)/5_2_route.odb $(TOP)/clock_layers.inputs
-	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_2_clock_layers) \
-		ODB_FILE=$(TOP)/5_2_route.odb CLOCK_LAYERS_STEP=report
-	cp $(TOP)/logs/5_2_clock_layers.log $@
+$(BUILD)/%/reports/5_2_clock_layers.rpt: $(BUILD)/%/5_2_route.odb $(BUILD)/%/clock_layers.inputs
+	$(call stage,$*,scripts/clock_layers.tcl,5_2_clock_layers) \
+		ODB_FILE=$(BUILD)/$*/5_2_route.odb CLOCK_LAYERS_STEP=report
+	cp $(BUILD)/$*/logs/5_2_clock_layers.log $@
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/reports/5_2_clock_layers.rpt $(TOP)/final.inputs
-	$(call stage,mezdra_das,flow/tcl/finish.tcl,6_final)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb $(BUILD)/%/reports/5_2_clock_layers.rpt \
+		$(BUILD)/%/final.inputs
+	$(call stage,$*,flow/tcl/finish.tcl,6_final)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb
-	$(call orfs,mezdra_das) do-gds
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	$(call orfs,$*) do-gds
+
+.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb
+.PRECIOUS: $(BUILD)/%/reports/5_2_clock_layers.rpt $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head

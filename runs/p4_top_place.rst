@@ -31,7 +31,17 @@ Third attempt: a fence
 
 The third attempt fenced ``u_addr_gen`` and ``u_sample_in`` (13,743 cells at the floorplan) into the west 95 um of the spine with an exclusive region and a group. Global placement does not set up a region for such a group: its log shows only ``Initialize Region: Top-level``, with 5,264 dummy instances over the fenced area, and the scan stage's global placement stopped with ``[ERROR GPL-0305] RePlAce diverged`` after the overflow had stayed at 0.997 for about 2,900 iterations. The fence was taken out again, so the committed flow places the top as in the second attempt.
 
+Fourth attempt: no routability mode
+-----------------------------------
+
+To see whether the routability mode's cell inflation spread the address generator, the second attempt's scan database was placed again with ``GPL_ROUTABILITY_DRIVEN=0``, in a scratch folder and outside the committed settings. It gave::
+
+    worst slack max -56.6
+    tns max -2898.7
+
+The worst endpoints are still the address generator's scale ``factor`` registers, and 90% of its cells still lie between x = 74 um and 242 um, so the spread does not come from the inflation. A global route of this placement was stopped after fifteen extra iterations to remove overflow, so its congestion is not known, and the committed setting keeps the routability mode on.
+
 What is left
 ------------
 
-The top misses the placement target by 72 ps. The address generator's corner logic is spread along the spine, and its shared registers (``stage2_select`` and the scale ``factor`` registers) drive loads up to 170 um apart. The next steps are a copy of those registers for each group of corners in the RTL, so that each copy can sit beside its own loads, and a look at a taller spine, since the top's cells (7,221 um2 after global placement, against 2,300 um2 in the estimate) take far more of the spine than its derivation assumed. Neither was tried in this pass.
+The top misses the placement target by 72 ps with the committed settings. The address generator's corner logic is spread along the spine, and its shared registers (``stage2_select`` and the scale ``factor`` registers) drive loads up to 170 um apart. The next steps are a copy of those registers for each group of corners in the RTL, so that each copy can sit beside its own loads, and a look at a taller spine, since the top's cells (7,221 um2 after global placement, against 2,300 um2 in the estimate) take far more of the spine than its derivation assumed. Neither was tried in this pass.
