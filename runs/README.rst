@@ -149,3 +149,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 9,577
      - e6525cf
      - ``c1_das_head_route.rst``
+   * - C1
+     - das_head
+     - detailed route (extracted)
+     - -12.6
+     - -57.0
+     - -36.3 (fast)
+     - 0
+     - 0
+     - 9,577
+     - 3d1f3ef
+     - ``c1_das_head_route.rst``
