@@ -38,7 +38,9 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
 # Reports
 report_stage 6_final
-report_cell_usage > $::env(REPORTS_DIR)/6_final_cell_usage.rpt
+utl::redirectFileBegin $::env(REPORTS_DIR)/6_final_cell_usage.rpt
+report_cell_usage
+utl::redirectFileEnd
 
 # Hold of the shift paths
 # report_stage leaves scan_en free, so the scan chains' hold paths are timed at the core clock.
