@@ -82,3 +82,5 @@ The clock-layer report on the routed database (``reports/5_2_clock_layers.rpt``)
 About 265 um of the 5,052 um of trunk wire (5.2%) lies below M5, most of it on M4 where the trunk reaches the leaf buffers. The make rule stops before the final stage on this miss, so the final stage and the GDS were run by hand from the routed database to get the files for the sign-off command.
 
 During this run a floorplan check of a bad setting (``MACRO_HALO=1`` on the make command line) rebuilt the partition's floorplan to placement stages in the shared build folder, because the stamps hold file contents and not command-line settings. Those databases were deleted, so the next ``make`` rebuilds the partition from its floorplan with the committed settings. The check failed as it should (``MISS MACRO_HALO is 1 um, below 2.0 um``, exit 2).
+
+The picture ``das_head_route.png`` shows the routed partition (``make`` stage ``flow/tcl/image.tcl`` with ``IMAGE_SOURCE=6_final``, reduced to 400 pixels).

@@ -1,12 +1,16 @@
-# Layout picture of the placed level, 800 pixels wide
+# Layout picture of a level, 800 pixels wide, from the placed database unless IMAGE_SOURCE names another
 # The picture needs the GUI's layout view, so the commands run inside it (under xvfb-run when
 # there is no display).
-read_db $::env(RESULTS_DIR)/3_place.odb
+set source 3_place
+if {[info exists ::env(IMAGE_SOURCE)]} {
+  set source $::env(IMAGE_SOURCE)
+}
+read_db $::env(RESULTS_DIR)/$source.odb
 gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -width 800 $::env(REPORTS_DIR)/3_place.png
+  save_image -width 800 $::env(REPORTS_DIR)/$source.png
   exit
 } false
