@@ -160,3 +160,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 9,577
      - 3d1f3ef
      - ``c1_das_head_route.rst``
+   * - F1
+     - das_head
+     - whole sign-off run
+     - -10.8
+     - -43.2
+     - -14.1 (FF)
+     - 0
+     - 0 (36 of 144 windows)
+     - 6,365 of cells
+     - 85adddf
+     - ``f1_das_head_signoff.rst``
