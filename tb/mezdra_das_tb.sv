@@ -294,6 +294,20 @@ module mezdra_das_tb;
   int unsigned queries_closed = 0;
   bit          accept_forbidden = 1'b0;
 
+  // fixed pattern in place of random gaps, lowest bit first: 1 offers a beat, 0 idles a cycle
+  logic [31:0] source_pattern = '0;
+  int unsigned source_pattern_length = 0;
+  int unsigned source_pattern_step = 0;
+
+  function automatic bit source_offer();
+    bit offer;
+    if (source_pattern_length == 0)
+      return !random_percent(source_gap_percent);
+    offer = source_pattern[source_pattern_step];
+    source_pattern_step = (source_pattern_step + 1) % source_pattern_length;
+    return offer;
+  endfunction
+
   function automatic bit query_start(input int unsigned position);
     return position == source_first || beat_words[position - 1][417];
   endfunction
@@ -341,7 +355,7 @@ module mezdra_das_tb;
         source_advance();
       end
       if (!s_axis_tvalid || taken) begin
-        if (source_active && !random_percent(source_gap_percent)) begin
+        if (source_active && source_offer()) begin
           logic [423:0] word;
           word = beat_words[source_position];
           s_axis_tdata <= word[383:0];
@@ -782,6 +796,16 @@ module mezdra_das_tb;
     wait_core(5 * QUERY_CYCLES);
     output_hold = 1'b0;
     drain();
+
+    // Bursts of two beats, a one-cycle gap and a third beat, each from a drained input. The
+    // third beat enters the stream slice while its output register is empty and the input
+    // behind it has just taken the second beat and refuses, so the slice must load it there.
+    source_pattern = 32'b1011;
+    source_pattern_length = 24;
+    source_pattern_step = 0;
+    send(0, 4);
+    drain();
+    source_pattern_length = 0;
   endtask
 
   task automatic test_apply();
