@@ -46,7 +46,8 @@ INPUTS_mezdra_das_floorplan = flow/tcl/floorplan_mezdra_das.tcl flow/mezdra_das/
 INPUTS_mezdra_das_pdn      = flow/tcl/pdn_mezdra_das.tcl
 INPUTS_mezdra_das_scan     = flow/tcl/scan.tcl
 INPUTS_mezdra_das_place    = flow/tcl/place.tcl
-INPUTS_das_head_cts          = flow/tcl/cts.tcl flow/tcl/cts_partitions.tcl flow/tcl/stage_reports.tcl
+INPUTS_das_head_cts          = flow/tcl/cts.tcl flow/tcl/cts_partitions.tcl flow/tcl/scan_reorder.tcl \
+                               flow/tcl/stage_reports.tcl
 INPUTS_das_head_grt          = flow/tcl/route_global.tcl flow/tcl/stage_reports.tcl scripts/clock_layers.tcl
 INPUTS_das_head_route        = flow/tcl/route_detail.tcl flow/tcl/stage_reports.tcl
 INPUTS_das_head_eco          = flow/tcl/eco.tcl flow/tcl/eco_apply.tcl flow/tcl/stage_reports.tcl

@@ -41,6 +41,10 @@ export SYNTH_KEEP_MODULES = das_sample_in das_addr_gen das_fanout das_miss_arb d
 export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export CLOCK_GATE_MIN_FLOPS = 8
+# The read and result slices load whenever the port's ready is high. The port's ready comes 500 ps
+# into the cycle, and their gates, clocked 260 ps ahead of the registers, missed setup by up to
+# 120.7 ps after the clock tree (run P6), so they load through a select in front of D.
+export CLOCK_GATE_EXCLUDE = u_read_slice.* u_result_slice.*
 
 # Floorplan
 # Channels between the partition columns are the specification's 12 um at most. place_macro puts

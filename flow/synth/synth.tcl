@@ -24,6 +24,17 @@ opt -purge
 # Clock gates
 # Every register group that shares an enable gets an ICG. Scan insertion later moves the SE pin
 # from this tie to scan_en, so shift mode clocks every flop.
+# Registers named in CLOCK_GATE_EXCLUDE (cell name patterns) keep their enable as a select in
+# front of D instead, where the enable comes from a port late in the cycle: a gate is clocked
+# ahead of its registers, so its enable has less time than their D inputs. clockgate acts only on
+# whole modules, so the enables come off those registers first (dffunmap -ce-only).
+set gate_exclude [lmap pattern [env_var_or_empty CLOCK_GATE_EXCLUDE] {
+  string cat $::env(DESIGN_NAME)/ $pattern
+}]
+if {[llength $gate_exclude]} {
+  select -assert-min 1 {*}$gate_exclude
+  dffunmap -ce-only {*}$gate_exclude
+}
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 

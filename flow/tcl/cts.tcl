@@ -63,11 +63,15 @@ if {[dict exists $root_gates [$block getName]]} {
 # At a level with partitions, their clock pins come off the tree builder's nets and the large
 # clock gates are split by cluster (flow/tcl/cts_partitions.tcl, whose head says why).
 source [file join [file dirname [info script]] cts_partitions.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 set partition_report [open $::env(REPORTS_DIR)/4_cts_register_branch.rpt w]
 set partition_clocks [partition_clock_pins_detach $block]
 if {[llength $partition_clocks]} {
   # each copy of a gate clocks at most 24 registers, as the miss arbiter's gates do unsplit
   clone_clock_gates $block 24 ICGx4_ASAP7_75t_L $partition_report
+  # The copies' enable and scan enable nets now reach over each gate's whole register group.
+  # Without wire parasitics the repair saw 8 of them (run R1) and left up to 919 ps of slew.
+  estimate_parasitics -placement
   repair_design
 } else {
   puts $partition_report "no partition among the clock sinks"
@@ -77,6 +81,12 @@ if {[llength $partition_clocks]} {
 set cts_arguments {-sink_clustering_enable -repair_clock_nets}
 if {[env_var_exists_and_non_empty CTS_BUF_LIST]} {
   lappend cts_arguments -buf_list $::env(CTS_BUF_LIST)
+}
+# Double spacing on the root nets only at a level with partitions. With the default rule on half
+# of the top's 2,642 clock nets, the global router took it off one net at a time and began its
+# overflow passes again after each, and had not converged after 3 h 40 min (run P6).
+if {[llength $partition_clocks]} {
+  lappend cts_arguments -apply_ndr root_only
 }
 clock_tree_synthesis {*}$cts_arguments
 
@@ -375,6 +385,17 @@ if {[llength $partition_clocks]} {
 close $partition_report
 puts [exec cat $::env(REPORTS_DIR)/4_cts_register_branch.rpt]
 if {[llength $partition_clocks]} {
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+  repair_design
+  # scan chains taken leaf by leaf (flow/tcl/scan_reorder.tcl, whose head says why)
+  set scan_report [open $::env(REPORTS_DIR)/4_cts_scan_reorder.rpt w]
+  scan_chains_reorder_by_leaf $block $scan_report
+  close $scan_report
+  puts [exec cat $::env(REPORTS_DIR)/4_cts_scan_reorder.rpt]
+  # the new links are nets that no repair has seen
+  estimate_parasitics -placement
+  repair_design
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   estimate_parasitics -placement
 }
