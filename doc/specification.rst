@@ -326,7 +326,7 @@ The four data macros stand in a row along the edge away from the spine. Each mac
 Block outline and spine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The partitions stand in two rows of four with the spine between the rows and channels of 12 um between the columns. Column ``c``, counted from the west, holds head ``2c`` in the north row and head ``2c + 1`` in the south row. The north row is mirrored about the x axis so that its pins face the spine. Query order then follows the collection chain from west to east. The partitions are 117.72 um square (see `Partition outline`_), and the channels are set to 11.9 um, because the partitions snap to the M5 track grid. With the core margin, the die is 510.95 um wide (``4 × 117.72 + 3 × 11.9 = 506.6`` um of partitions and channels) and 279.99 um tall (``2 × 117.72 + 40 = 275.4`` um), as the floorplan of run P4 reports.
+The partitions stand in two rows of four with the spine between the rows and channels of 12 um between the columns. Column ``c``, counted from the west, holds head ``2c`` in the north row and head ``2c + 1`` in the south row. The north row is mirrored about the x axis so that its pins face the spine. Query order then follows the collection chain from west to east. The partitions are 117.72 um square (see `Partition outline`_), and the channels are set to 11.9 um, because the partitions snap to the M5 track grid. With the core margin, the die is 510.95 um wide (``4 × 117.72 + 3 × 11.9 = 506.6`` um of partitions and channels) and 295.92 um tall (``2 × 117.72 + 56 = 291.44`` um), as the floorplan of run P8 reports.
 
 The spine's height is set by its horizontal wires. If every bundle is counted at its widest, as if all crossed one cut, the spine carries about 900 wires:
 
@@ -350,7 +350,9 @@ The spine's height is set by its horizontal wires. If every bundle is counted at
    * - Total
      - 905
 
-The real busiest cut, just east of column 0, carries about 750, so this count is on the safe side. Horizontal routes along the spine use M4 (48 nm pitch) and M6 (64 nm pitch), which give ``1 / 0.048 + 1 / 0.064 = 36.5`` tracks per um of height. If we allow 60% of those tracks for long wires, 900 wires need ``900 / (0.6 × 36.5) = 41`` um, so the spine is about 40 um tall. The top's 16,000 cells take about 2,300 um², about 12% of the spine's 19,000 um², so the spine is sized by its wires and not by its cells.
+The real busiest cut, just east of column 0, carries about 750, so this count is on the safe side. Horizontal routes along the spine use M4 (48 nm pitch) and M6 (64 nm pitch), which give ``1 / 0.048 + 1 / 0.064 = 36.5`` tracks per um of height. If we allow 60% of those tracks for long wires, 900 wires need ``900 / (0.6 × 36.5) = 41`` um, and the plan set the spine at 40 um on that count, with the top's logic estimated at 16,000 cells.
+
+The top came out at 46,409 cells, with about 9,600 um² of cells after placement and 11,000 um² after its clock tree and hold buffers, because the sample fan-out, the credit counters, the result chain and the register slices are wider in gates than the estimate assumed. In a 40 um spine the cells filled 60 to 69% of the rows between x = 50 and 350 um, and the global route overflowed on M2, M4 and M6 along the middle of the spine, where the fill bus, the misses and the result chain all cross (runs G1 and P7). The spine is therefore 56 um tall. That gives 40% more horizontal tracks and brings the cells to about half of the rows.
 
 The top routes on M1 to M7. Its M8 and M9 grid carries power and drops it to the partitions' M6 supply pins.
 
@@ -369,12 +371,12 @@ Pins
      - Sample stream
      - 419
      - M4, M6
-     - spine end, 40 um
+     - spine end, 56 um
    * - East
      - Result stream
      - 262
      - M4, M6
-     - spine end, 40 um
+     - spine end, 56 um
    * - South
      - AXI4 read
      - 177
@@ -386,7 +388,7 @@ Pins
      - M7
      - middle of the edge
 
-At two-track spacing a 40 um edge holds ``40 / 0.096 = 416`` slots on M4 and ``40 / 0.128 = 312`` on M6, 728 in all. That holds the sample stream's 419 pins, which M4 alone could not, and the result stream's 262. The 177 AXI pins could not fit at the 12 um end of a channel (about 125 slots on one layer), so they and the north-edge pins are placed on M7 along the middle of their edges, at 0.128 um a pin (about 23 um and 21 um of edge). Their wires run on M7 over the partitions to the spine.
+At two-track spacing a 56 um edge holds ``56 / 0.096 = 583`` slots on M4 and ``56 / 0.128 = 437`` on M6, 1,020 in all. That holds the sample stream's 419 pins and the result stream's 262. At the first height of 40 um, M4 alone had 416 slots and could not hold the sample stream. The 177 AXI pins could not fit at the 12 um end of a channel (about 125 slots on one layer), so they and the north-edge pins are placed on M7 along the middle of their edges, at 0.128 um a pin (about 23 um and 21 um of edge). Their wires run on M7 over the partitions to the spine.
 
 Port budgets
 ~~~~~~~~~~~~

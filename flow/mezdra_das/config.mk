@@ -53,7 +53,8 @@ export CLOCK_GATE_EXCLUDE = u_read_slice.* u_result_slice.*
 # on M4 and M6. The partitions' halo is 1 um, so each channel keeps 9.9 um of rows for the
 # top's buffers.
 export CHANNEL_WIDTH = 11.9
-export SPINE_HEIGHT  = 40
+# The plan's 40 um spine overflowed in global route with the top's 46,409 cells in it (run P7).
+export SPINE_HEIGHT  = 56
 export MACRO_HALO    = 1
 export IO_PLACER_H   = M4 M6
 export IO_PLACER_V   = M7

@@ -22,6 +22,29 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # Clock trunk above the last buffer level on the level's assigned layers
 source $::env(PROJECT_ROOT)/scripts/clock_layers.tcl
 
+# Clock non-default rules at a level with partitions
+# The router takes a rule off one congested net at a time and then starts its overflow passes
+# again from the first. At the top, with the rule on the root net of each of some 500 gated
+# branches, it did so after every 29th pass (runs P7 and P8), so the rules come off here.
+set partition_level 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && [lsearch -exact [env_var_or_empty CTS_SRAM_MASTERS] $master] < 0} {
+    set partition_level 1
+    break
+  }
+}
+if {$partition_level} {
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "clock non-default rules taken off: $ndr_nets nets"
+}
+
 # Global route
 # Overflow stops the stage, with the congestion report and a database to inspect.
 set congestion_report $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
@@ -73,7 +96,16 @@ puts "clock tree cells fixed: $fixed_clock_cells"
 # Design repair
 # Slew and capacitance go to 20% under the limits, since the detailed route adds detours. At
 # 10%, 15 pins were over the 80 ps limit after extraction, by up to 5.4 ps (run F1).
-estimate_parasitics -global_routing
+# At a level with partitions, repair on routed parasitics legalizes its new buffers itself, with
+# the legalizer's default reach of about 27 um, and 23 long-wire buffers over the partitions found
+# no row (run P8). There the repair is estimated from placement, and the legalization below
+# reaches as far as in placement.
+puts "detailed placement arguments: [env_var_or_empty DETAIL_PLACEMENT_ARGS]"
+if {$partition_level} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
@@ -93,17 +125,16 @@ if {[llength $scan_enable]} {
 }
 # A level with partitions may add 40% more cells for hold, as in the clock-tree stage.
 set hold_arguments {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] && [lsearch -exact [env_var_or_empty CTS_SRAM_MASTERS] $master] < 0} {
-    set hold_arguments {-max_buffer_percent 40}
-    break
-  }
+if {$partition_level} {
+  set hold_arguments {-max_buffer_percent 40}
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_arguments -verbose
 
 # Setup repair removes buffers and can break the slew limit again, so the design rules are
 # repaired once more before the final incremental route.
+if {$partition_level} {
+  estimate_parasitics -placement
+}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

@@ -130,16 +130,24 @@ proc scan_chain_reorder {block index first_stage_pattern report} {
     dict set centres $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
   }
   # nearest leaf next, nearest flop next inside it
+  # The old last flop and its leaf stay last, so that the chain still ends beside its scan_out
+  # port, which func times at 300 ps like any output.
   lassign [[lindex $flops 0] getLocation] here_x here_y
   set first_leaf [[[[lindex $flops 0] findITerm CLK] getNet] getId]
+  set last_leaf [[[[lindex $flops end] findITerm CLK] getNet] getId]
   set order {}
   while {[dict size $centres]} {
     if {$first_leaf ne ""} {
       set leaf $first_leaf
       set first_leaf ""
+    } elseif {[dict size $centres] == 1} {
+      set leaf [lindex [dict keys $centres] 0]
     } else {
       set best ""
       dict for {candidate centre} $centres {
+        if {$candidate eq $last_leaf} {
+          continue
+        }
         set distance [expr {abs([lindex $centre 0] - $here_x) + abs([lindex $centre 1] - $here_y)}]
         if {$best eq "" || $distance < $best_distance} {
           set best $candidate
@@ -167,6 +175,8 @@ proc scan_chain_reorder {block index first_stage_pattern report} {
       set members [lreplace $members $best_index $best_index]
     }
   }
+  set last_flop [lindex $flops end]
+  set order [concat [lsearch -all -inline -not -exact $order $last_flop] [list $last_flop]]
   if {[string match $first_stage_pattern [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
   }
