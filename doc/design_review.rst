@@ -1,7 +1,7 @@
 Mezdra-DAS design review
 ========================
 
-Before design work started, the architecture was read against the customer's requirements with the aim of breaking it. Concrete cases were worked through step by step and the budgets were recomputed, and a fault was kept only if a failing case could be shown. The architecture was then changed as listed below, and the specification describes the changed design. Findings R1 to R11 come from the first reading and S1 to S5 from a second reading of the changed architecture.
+Before design work started, the architecture was read against the customer's requirements with the aim of breaking it. Concrete cases were worked through step by step and the budgets were recomputed, and a fault was kept only if a failing case could be shown. The architecture was then changed as listed below, and the specification describes the changed design. Findings R1 to R11 come from the first reading, S1 to S5 from a second reading of the changed architecture, and T1 to T4 from a reading of the taller spine (runs P7 and P8).
 
 Every testbench run named here passes on the RTL (run B1 in ``runs/``). Entries that need a netlist, a routed layout or a timing run are still marked planned. Testbench runs are named by their plusarg (``+test=NAME``).
 
@@ -94,3 +94,23 @@ Every testbench run named here passes on the RTL (run B1 in ``runs/``). Entries 
      - breaks function
      - The 47 edge registers of ``smp_data`` are on the ungated clock as well. Their clock power is counted in the idle budget.
      - ``+test=sleep`` (passes on RTL); idle window of ``+test=workload``: the final partitions' standard cells idle at 1.0% of their load (run C2), the block's figure waits for the top's final database
+   * - T1
+     - The spine was raised from 40 to 56 um, but in the same change the top's global route lost its clock non-default rules. A route that converges at 56 um does not show which of the two removed the overflow.
+     - weak evidence
+     - At 40 um with the rules off, the route still overflowed by 10,276 after five passes (run G1), and a 30-pass route of the same database was stopped after about 22 passes without a result. At 56 um with the rules off it converged in ten passes (run P8). A completed 40 um route without the rules was not run.
+     - runs G1 and P8
+   * - T2
+     - About 3,800 of run G1's overflow lies over the partitions, on tiles with no horizontal capacity, from 60 nets that cross a whole partition (among them the partitions' clock trunk). A taller spine adds no capacity there.
+     - weak evidence
+     - None in the floorplan. Those nets route through the spine once it has room, and run P8's global route has no overflow anywhere.
+     - run P8
+   * - T3
+     - The AXI budget in *Port budgets* assumes 110 um of wire from the spine to the south edge. The spine's south edge already stands 119.88 um up, and its centre 147.96 um at 56 um. At the budget's 140 ps per 110 um that is 188 ps, which leaves 64 ps of margin where the text gives 110.
+     - narrows margin
+     - The budget still closes. Its derivation is to be redone from the real distances.
+     - open
+   * - T4
+     - The top's limits give 32,000 cells, twice the 16,000-cell estimate, and synthesis is held to one and a half times that, 48,000. The top has 46,401 cells of its own, 3% under.
+     - narrows margin
+     - None. The count follows from the widths that the estimate left out (see *Block outline and spine*), and any further growth of the top's logic must be counted against it.
+     - runs S1 and P7

@@ -325,3 +325,80 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 122,201 with the partition abstracts
      - 582793a
      - ``p6_top_route.rst``
+   * - B3
+     - mezdra_das
+     - bench and mutants with paced bursts in ``+test=backpressure``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 64216fd
+     - ``b3_slice_mutant.rst``
+   * - R1
+     - mezdra_das
+     - clock tree of P6's placement, first chain reordering by leaf (scratch)
+     - -120.7
+     - -1,033.9
+     - +10.2 (slow), +3.7 (fast)
+     -
+     -
+     - 121,658 with the partition abstracts
+     - d140a37 with an uncommitted first reordering
+     - ``p7_p8_top_spine.rst``
+   * - G1
+     - mezdra_das
+     - global route of R1, clock rules off, five passes (scratch)
+     -
+     -
+     -
+     - 10,276
+     -
+     -
+     - d140a37 with an uncommitted first reordering
+     - ``p7_p8_top_spine.rst``
+   * - P7
+     - mezdra_das
+     - placement (ideal clocks), 40 um spine
+     - -3.1
+     - -17.0
+     -
+     -
+     -
+     - 120,422 with the partition abstracts
+     - e2a76ca
+     - ``p7_p8_top_spine.rst``
+   * - P7
+     - mezdra_das
+     - clock tree, chains by leaf; global route stopped
+     - -63.0
+     - -2,857.8
+     - -6.0 (slow), +0.4 (fast)
+     -
+     -
+     - 121,978 with the partition abstracts
+     - e2a76ca
+     - ``p7_p8_top_spine.rst``
+   * - P8
+     - mezdra_das
+     - placement (ideal clocks), 56 um spine
+     - -33.8
+     - -105.2
+     -
+     -
+     -
+     - 120,549 with the partition abstracts
+     - ddf6246
+     - ``p7_p8_top_spine.rst``
+   * - P8
+     - mezdra_das
+     - clock tree and global route
+     - -78.1
+     - -13,086.0
+     - +1.6 (slow), -2.4 (fast)
+     - 0
+     -
+     - 122,007 with the partition abstracts
+     - ddf6246
+     - ``p7_p8_top_spine.rst``
