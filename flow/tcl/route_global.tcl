@@ -98,18 +98,24 @@ puts "clock tree cells fixed: $fixed_clock_cells"
 # 10%, 15 pins were over the 80 ps limit after extraction, by up to 5.4 ps (run F1).
 # At a level with partitions, repair on routed parasitics legalizes its new buffers itself, with
 # the legalizer's default reach of about 27 um, and 23 long-wire buffers over the partitions found
-# no row (run P8). There the repair is estimated from placement, and the legalization below
-# reaches as far as in placement.
-puts "detailed placement arguments: [env_var_or_empty DETAIL_PLACEMENT_ARGS]"
-if {$partition_level} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
+# no row (run P8). There the repair is estimated from placement and legalized as far as in
+# placement, and the design is routed again from scratch: the incremental route crashed in
+# legalization after such a repair (signal 11 in addDirtyNet, run P8).
+proc repair_and_route {partition_level congestion_report} {
+  if {$partition_level} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    global_route -congestion_report_file $congestion_report -congestion_iterations 30 -verbose
+  } else {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    global_route -start_incremental
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    global_route -end_incremental -congestion_report_file $congestion_report
+  }
 }
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-global_route -start_incremental
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-global_route -end_incremental -congestion_report_file $congestion_report
+repair_and_route $partition_level $congestion_report
 
 # Timing repair
 # Setup in func, hold with scan_en free, as after the clock tree
@@ -131,14 +137,8 @@ if {$partition_level} {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_arguments -verbose
 
 # Setup repair removes buffers and can break the slew limit again, so the design rules are
-# repaired once more before the final incremental route.
-if {$partition_level} {
-  estimate_parasitics -placement
-}
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-global_route -start_incremental
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-global_route -end_incremental -congestion_report_file $congestion_report
+# repaired once more before the final route.
+repair_and_route $partition_level $congestion_report
 check_placement -verbose
 
 # Antennas
