@@ -43,7 +43,7 @@ In P8 the spine is 56 um tall and the die 510.95 by 295.92 um. With the clock ru
     M6              684247        167759           24.52%             0 /  0 /  0
     Total          5495311       1223186           22.26%             0 /  0 /  0
 
-The rest of P8's global-route stage was run twice. In the first, the repair on routed parasitics legalized its own new buffers with the legalizer's default reach of about 27 um, and 23 long-wire buffers over the partitions found no row (DPL-0036). In the second, the repair was estimated from placement (388 slew violations, 694 buffers) and legalized as in placement, and the incremental route then crashed in legalization (signal 11 in ``addDirtyNet``). The committed stage therefore routes the design again from scratch after each repair at a level with partitions. In the third run the second route also ended with no overflow (22.29% of the resources in use). Setup repair on routed parasitics started at -175.5 ps (``head_scan_out[6]``, a partition's scan output timed in func) and ended at -88.8 ps, TNS -11,302.8 ps. Hold repair found 2,408 endpoints and was still running, at -8.0 ps, when this record was written, so the stage has no database or report yet.
+The rest of P8's global-route stage was run twice. In the first, the repair on routed parasitics legalized its own new buffers with the legalizer's default reach of about 27 um, and 23 long-wire buffers over the partitions found no row (DPL-0036). In the second, the repair was estimated from placement (388 slew violations, 694 buffers) and legalized as in placement, and the incremental route then crashed in legalization (signal 11 in ``addDirtyNet``). The committed stage therefore routes the design again from scratch after each repair at a level with partitions. In the third run the second route also ended with no overflow (22.29% of the resources in use). Setup repair on routed parasitics started at -175.5 ps (``head_scan_out[6]``, a partition's scan output timed in func) and ended at -88.8 ps, TNS -11,302.8 ps. Hold repair found 2,408 endpoints and was still running, at -4.9 ps and TNS -67.8 ps after 810 passes, when this record was written, so the stage has no database or report yet.
 
 A completed 40 um route without the clock rules was not run (a 30-pass route of G1's database was stopped after about 22 passes), so P8 does not show by itself how much of the convergence is the spine's.
 
