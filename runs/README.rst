@@ -367,7 +367,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      -
      - 120,422 with the partition abstracts
-     - e2a76ca
+     - 7b517dc
      - ``p7_p8_top_spine.rst``
    * - P7
      - mezdra_das
@@ -378,7 +378,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      -
      - 121,978 with the partition abstracts
-     - e2a76ca
+     - 7b517dc
      - ``p7_p8_top_spine.rst``
    * - P8
      - mezdra_das

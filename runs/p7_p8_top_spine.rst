@@ -1,7 +1,7 @@
 P7 and P8: the top's scan chains by clock leaf, and a taller spine
 ==================================================================
 
-Run P6 left the top with three problems after its clock tree: setup misses at the enables of the read slice's clock gates, hold on nearly every scan link, and a global route that never converged. P7 rebuilt the top from synthesis at commit e2a76ca with the 40 um spine of the plan. P8 took P7's synthesis into a 56 um spine, with the scripts of commit ddf6246 (synthesis does not read the spine height). Both ran at eight threads. Two scratch runs on P6's placement decided the changes: R1 (clock-tree stage with the first chain reordering) and G1 (global route of R1's database with the clock non-default rules taken off, five passes, congestion allowed, no pin access).
+Run P6 left the top with three problems after its clock tree: setup misses at the enables of the read slice's clock gates, hold on nearly every scan link, and a global route that never converged. P7 rebuilt the top from synthesis at commit 7b517dc with the 40 um spine of the plan. P8 took P7's synthesis into a 56 um spine, with the scripts of commit ddf6246 (synthesis does not read the spine height). Both ran at eight threads. Two scratch runs on P6's placement decided the changes: R1 (clock-tree stage with the first chain reordering) and G1 (global route of R1's database with the clock non-default rules taken off, five passes, congestion allowed, no pin access).
 
 Clock gates on the port-ready slices
 ------------------------------------
