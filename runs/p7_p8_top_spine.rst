@@ -43,7 +43,7 @@ In P8 the spine is 56 um tall and the die 510.95 by 295.92 um. With the clock ru
     M6              684247        167759           24.52%             0 /  0 /  0
     Total          5495311       1223186           22.26%             0 /  0 /  0
 
-The rest of P8's global-route stage was run twice. In the first, the repair on routed parasitics legalized its own new buffers with the legalizer's default reach of about 27 um, and 23 long-wire buffers over the partitions found no row (DPL-0036). In the second, the repair was estimated from placement (388 slew violations, 694 buffers) and legalized as in placement, and the incremental route then crashed in legalization (signal 11 in ``addDirtyNet``). The committed stage therefore routes the design again from scratch after each repair at a level with partitions. In the third run the second route also ended with no overflow (22.29% of the resources in use). Setup repair on routed parasitics started at -175.5 ps (``head_scan_out[6]``, a partition's scan output timed in func) and ended at -88.8 ps, TNS -11,302.8 ps. Hold repair found 2,408 endpoints and was still running, at -4.9 ps and TNS -67.8 ps after 810 passes, when this record was written, so the stage has no database or report yet.
+The rest of P8's global-route stage was run twice. In the first, the repair on routed parasitics legalized its own new buffers with the legalizer's default reach of about 27 um, and 23 long-wire buffers over the partitions found no row (DPL-0036). In the second, the repair was estimated from placement (388 slew violations, 694 buffers) and legalized as in placement, and the incremental route then crashed in legalization (signal 11 in ``addDirtyNet``). The committed stage therefore routes the design again from scratch after each repair at a level with partitions. In the third run the second route also ended with no overflow (22.29% of the resources in use). Setup repair on routed parasitics started at -175.5 ps (``head_scan_out[6]``, a partition's scan output timed in func) and ended at -88.8 ps, TNS -11,302.8 ps. Hold repair found 2,408 endpoints and stood at -4.9 ps and TNS -67.8 ps from its 730th pass on. It was stopped after 1,400 passes without further gain, so the stage has no database or report. The endpoints left are the response slice's spare entry, behind the AXI read data inputs.
 
 A completed 40 um route without the clock rules was not run (a 30-pass route of G1's database was stopped after about 22 passes), so P8 does not show by itself how much of the convergence is the spine's.
 
@@ -114,6 +114,6 @@ The setup misses after the tree are now the result slice's data registers, behin
 Open
 ----
 
-* The end of P8's global-route stage (hold repair, the final repair and route, antennas), then the detailed route, GDS and sign-off.
+* The end of P8's global-route stage: its hold repair stalled at -4.9 ps on the response slice's spare entry and was stopped, so the final repair and route, antennas, detailed route, GDS and sign-off are not done.
 * The result slice's ready path: a buffer tree in place of the chain, and the hold buffers moved off the shared part of the net.
 * ``u_head_7/scan_in[1]`` misses by 38.7 ps in func, a top feedthrough from ``head_scan_in`` to the partition.
