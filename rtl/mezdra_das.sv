@@ -398,7 +398,7 @@ module mezdra_das
     .empty         (chain_empty)
   );
 
-  das_skid #(
+  das_fifo2 #(
     .WIDTH      (260),
     .RESET_BITS (1)
   ) u_result_slice (

@@ -41,10 +41,11 @@ export SYNTH_KEEP_MODULES = das_sample_in das_addr_gen das_fanout das_miss_arb d
 export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export CLOCK_GATE_MIN_FLOPS = 8
-# The read and result slices load whenever the port's ready is high. The port's ready comes 500 ps
-# into the cycle, and their gates, clocked 260 ps ahead of the registers, missed setup by up to
-# 120.7 ps after the clock tree (run P6), so they load through a select in front of D.
-export CLOCK_GATE_EXCLUDE = u_read_slice.* u_result_slice.*
+# The read slice loads whenever the port's ready is high. The port's ready comes 500 ps into the
+# cycle, and the gates, clocked 260 ps ahead of the registers, missed setup by up to 120.7 ps
+# after the clock tree (run P6), so it loads through a select in front of D. The result slice
+# (das_fifo2) loads its entries on registered conditions alone, so it keeps its clock gates.
+export CLOCK_GATE_EXCLUDE = u_read_slice.*
 
 # Floorplan
 # Channels between the partition columns are the specification's 12 um at most. place_macro puts
