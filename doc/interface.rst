@@ -352,7 +352,7 @@ With every lookup hitting and the result stream ready, the block takes one beat 
 Port timing
 -----------
 
-Each stream and AXI interface of ``mezdra_das`` has a register slice of two entries at its ports. Every output of these interfaces comes straight from a flop, and no input reaches an output in the same cycle. Each slice adds one ``core_clk`` cycle: a beat reaches the sample logic, a read leaves for the scratchpad, a response reaches the fill logic and a result leaves on ``m_axis`` one cycle later than it would without it. A slice passes one transfer every cycle while the far side is ready. When its output stalls, it takes one more transfer, and its ready is low from the next cycle until that transfer has moved on.
+Each stream and AXI interface of ``mezdra_das`` has a register slice of two entries at its ports. Every output of these interfaces comes from a flop, the result stream's data, ID and TLAST through one select between the slice's two entries, and no input reaches an output in the same cycle. Each slice adds one ``core_clk`` cycle: a beat reaches the sample logic, a read leaves for the scratchpad, a response reaches the fill logic and a result leaves on ``m_axis`` one cycle later than it would without it. A slice passes one transfer every cycle while the far side is ready. When its output stalls, it takes one more transfer, and its ready is low from the next cycle until that transfer has moved on.
 
 Head partition ports
 --------------------

@@ -200,7 +200,9 @@ Top
    * - ``das_collect``
      - Ordered collection of results along the spine with one stage per column.
    * - ``das_skid``
-     - Register slice of two entries at each of the four stream and AXI interfaces.
+     - Register slice of two entries at the sample stream and the AXI interfaces.
+   * - ``das_fifo2``
+     - Register slice of two entries at the result stream, with the output selected by a read pointer.
    * - ``das_ahb_regs``
      - AHB-Lite registers in the fabric domain.
    * - ``das_cfg_cdc``
@@ -395,7 +397,9 @@ Port budgets
 
 Port delays at both levels are counted from the mean clock arrival at the port registers, so the clock tree's latency cancels. An AXI output has ``909 - 500 - 27 = 382`` ps after the external delay and the setup uncertainty. Clock-to-Q takes about 130 ps and 110 um of buffered wire from the spine to the south edge about 140 ps, which leaves about 110 ps of margin. The stream and AHB ports are closer to their registers and have more room (472 ps on the west inputs, 517 ps on the east outputs, 1,175 ps on AHB).
 
-After the top's clock tree (run T2), inputs of the stream and AXI ports reached clock-gate enables of the receiving units in the same cycle (``s_axis_tvalid`` in ``das_sample_in``, ``m_axi_arready`` in ``das_miss_arb``, ``m_axi_rvalid`` in ``das_fill_route``), and ``m_axis_tready`` reached about 250 result registers of ``das_collect``. Before repair these paths missed by 70 to 460 ps at the slow corner. A clock gate is clocked ahead of its registers, and the early capture clock loses about 18% of the tree's latency to the ageing derate, so these ports must meet registers within one or two gates. Each of the four interfaces therefore has a register slice (``das_skid``) between the port and its unit. Ready, valid and payload leave the slice from flops. An incoming valid or payload reaches only flop data inputs, because the spare entry loads on every stalled cycle with ready high and the output register on every cycle in which it is empty or taken. At the two output interfaces the port's ready drives the load enables through one or two gates. A slice keeps the full rate of one transfer a cycle and adds one core cycle of latency to its interface.
+After the top's clock tree (run T2), inputs of the stream and AXI ports reached clock-gate enables of the receiving units in the same cycle (``s_axis_tvalid`` in ``das_sample_in``, ``m_axi_arready`` in ``das_miss_arb``, ``m_axi_rvalid`` in ``das_fill_route``), and ``m_axis_tready`` reached about 250 result registers of ``das_collect``. Before repair these paths missed by 70 to 460 ps at the slow corner. A clock gate is clocked ahead of its registers, and the early capture clock loses about 18% of the tree's latency to the ageing derate, so these ports must meet registers within one or two gates. Each of the four interfaces therefore has a register slice (``das_skid``) between the port and its unit. Ready, valid and payload leave the slice from flops. An incoming valid or payload reaches only flop data inputs, because the spare entry loads on every stalled cycle with ready high and the output register on every cycle in which it is empty or taken. At the AXI read address interface the port's ready drives the load enables through one or two gates. A slice keeps the full rate of one transfer a cycle and adds one core cycle of latency to its interface.
+
+After the top's clock tree with the 56 um spine (run P8), ``m_axis_tready`` still missed by 78.1 ps at the result slice, because it drove the load selects of all 520 data flops through a chain of fanout buffers. The result slice is therefore a two-entry FIFO (``das_fifo2``) with the handshake equations of ``das_skid``. Its entries load on registered conditions alone, and a read pointer selects the output, so the port's ready reaches only the pointers and the handshake flops. The select costs the result stream's outputs about one gate, where they had 260 ps of slack. The read address interface keeps ``das_skid``, because ``m_axi_araddr`` had only 2.8 ps of slack for a select.
 
 Inside the hierarchy, every partition port gets 40% of the period inside the partition (364 ps) and 60% outside (545 ps), from the mean clock arrival at each side's registers. Because every partition port is registered at its edge, the inside share holds only the pin-to-register wire, and the outside share one spine stage of about 122 um. This split is a first cut. The crossing is finally judged by flat timing of the whole block with the spine registers balanced to the partitions' insertion delay.
 

@@ -129,10 +129,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
 if {[llength $scan_enable]} {
   unset_case_analysis $scan_enable
 }
-# A level with partitions may add 40% more cells for hold, as in the clock-tree stage.
+# At a level with partitions, hold repair stops after 1% more cells. On routed parasitics
+# it found 2,341 endpoints (run G3). After some 480 buffers only the response slice's spare entry
+# was left, at -4.1 ps and TNS -37.8 ps: its data come straight from the AXI read data inputs and
+# already miss setup, and the repair went on adding buffers elsewhere for 300 passes with no gain,
+# as in run P8, where it was stopped after 1,400. What is left shows in the stage's report.
 set hold_arguments {}
 if {$partition_level} {
-  set hold_arguments {-max_buffer_percent 40}
+  set hold_arguments {-max_buffer_percent 1}
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_arguments -verbose
 
