@@ -26,6 +26,7 @@ module das_tb_scoreboard (
     logic [31:0] query;
     logic [31:0] first;
     logic [31:0] last;
+    logic [63:0] closed;
   } entry_t;
 
   logic [255:0] expected [0:EXPECTED_MAX-1];
@@ -64,11 +65,13 @@ module das_tb_scoreboard (
     return history[position];
   endfunction
 
-  task automatic push(input int unsigned query, input int unsigned first, input int unsigned last);
+  task automatic push(input int unsigned query, input int unsigned first, input int unsigned last,
+                      input longint unsigned closed);
     entry_t entry;
     entry.query = query;
     entry.first = first;
     entry.last = last;
+    entry.closed = closed;
     queue.push_back(entry);
   endtask
 
@@ -80,6 +83,16 @@ module das_tb_scoreboard (
 
   function automatic int unsigned owed();
     return queue.size();
+  endfunction
+
+  // Cycle in which the query of an owed beat closed at the input, counting from the next beat
+  // due, or all ones when fewer beats are owed
+  function automatic longint unsigned closed_at_beat(input int unsigned place);
+    int unsigned index;
+    index = (collected + place) / HEADS;
+    if (index >= queue.size())
+      return '1;
+    return queue[index].closed;
   endfunction
 
   function automatic logic [255:0] expected_beat(input int unsigned query, input int unsigned position,

@@ -343,7 +343,8 @@ module mezdra_das_tb;
           source_first_position = u_scoreboard.applied;
         end
         if (word[417]) begin
-          u_scoreboard.push(close_query[source_position], source_first_position, u_scoreboard.requested);
+          u_scoreboard.push(close_query[source_position], source_first_position, u_scoreboard.requested,
+                            core_cycle);
           source_open = 1'b0;
           queries_closed++;
           if (source_close_limit != 0) begin
@@ -424,9 +425,65 @@ module mezdra_das_tb;
   // Result stream sink
   bit          output_hold = 1'b0;
   int unsigned output_ready_percent = 100;
+  int          hold_after_head = -1;
+
+  // With hold_after_head set, the sink raises output_hold itself when a beat of that head is taken,
+  // so that m_axis_tready is low from the very next cycle. A task could only do that a cycle later.
+  always @(posedge core_clk) begin
+    if (hold_after_head >= 0 && m_axis_tvalid && m_axis_tready && m_axis_tid == 3'(hold_after_head)) begin
+      output_hold = 1'b1;
+      hold_after_head = -1;
+    end
+    m_axis_tready <= !output_hold && random_percent(output_ready_percent);
+  end
+
+  // Result slice after a long stall
+  // A stalled slice takes one more result, so the result behind the stalled one must follow it in
+  // the next cycle. We check only where that result's query closed at the input two query times
+  // before, so that with every lookup hitting it has surely reached the slice.
+  localparam int STALL_LONG = 32;
+  localparam int RESULT_SETTLE = 2 * QUERY_CYCLES;
+
+  bit          release_watch = 1'b0;
+  int unsigned releases_checked = 0;
+  int unsigned stall_cycles = 0;
+  int unsigned stall_length = 0;
+  logic [2:0]  stall_head = '0;
+  bit          second_settled = 1'b0;
+  bit          second_due = 1'b0;
+
+  function automatic bit result_settled(input int unsigned place);
+    longint unsigned closed;
+    closed = u_scoreboard.closed_at_beat(place);
+    return closed != '1 && closed + RESULT_SETTLE <= core_cycle;
+  endfunction
 
   always @(posedge core_clk)
-    m_axis_tready <= !output_hold && random_percent(output_ready_percent);
+    if (!core_rst_n) begin
+      stall_cycles <= 0;
+      second_settled <= 1'b0;
+      second_due <= 1'b0;
+    end else begin
+      if (second_due)
+        check(m_axis_tvalid, $sformatf("m_axis_tvalid is low after head %0d left a stall of %0d cycles %s",
+                                       stall_head, stall_length, "with the next result waiting"));
+
+      second_due <= 1'b0;
+      if (release_watch && m_axis_tvalid && m_axis_tready && stall_cycles >= STALL_LONG && second_settled) begin
+        second_due <= 1'b1;
+        stall_length <= stall_cycles;
+        stall_head <= m_axis_tid;
+        releases_checked++;
+      end
+
+      if (m_axis_tvalid && !m_axis_tready) begin
+        stall_cycles <= stall_cycles + 1;
+        second_settled <= result_settled(1);
+      end else begin
+        stall_cycles <= 0;
+        second_settled <= 1'b0;
+      end
+    end
 
   // Reset rules of the stream ports
   bit core_released = 1'b0;
@@ -772,10 +829,13 @@ module mezdra_das_tb;
   endtask
 
   task automatic test_backpressure();
+    int unsigned checked;
+
     start_up();
     apply(0);
     send(0);
     drain();
+    release_watch = 1'b1;
 
     start(0, 32 / segment_queries(0));
     for (int i = 0; i < 3; i++) begin
@@ -806,6 +866,25 @@ module mezdra_das_tb;
     send(0, 4);
     drain();
     source_pattern_length = 0;
+
+    // Long stalls that start right after each head of a query in turn, so that in one of them
+    // the slice is empty when the next result reaches it and the one behind follows at once
+    checked = releases_checked;
+    for (int head = 0; head < HEADS; head++) begin
+      start(0, 2);
+      hold_after_head = head;
+      while (!output_hold)
+        @(posedge core_clk);
+      wait_core(5 * QUERY_CYCLES);
+      output_hold = 1'b0;
+      drain();
+    end
+    release_watch = 1'b0;
+    $display("%0d ends of long result stalls checked, %0d after a given head", releases_checked,
+             releases_checked - checked);
+    check(releases_checked - checked == HEADS,
+          $sformatf("%0d of %0d stalls after a given head were checked at their end", releases_checked - checked,
+                    HEADS));
   endtask
 
   task automatic test_apply();
