@@ -129,16 +129,22 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
 if {[llength $scan_enable]} {
   unset_case_analysis $scan_enable
 }
-# At a level with partitions, hold repair stops after 1% more cells. On routed parasitics
-# it found 2,341 endpoints (run G3). After some 480 buffers only the response slice's spare entry
-# was left, at -4.1 ps and TNS -37.8 ps: its data come straight from the AXI read data inputs and
-# already miss setup, and the repair went on adding buffers elsewhere for 300 passes with no gain,
-# as in run P8, where it was stopped after 1,400. What is left shows in the stage's report.
-set hold_arguments {}
+# At a level with partitions, hold repair stops after 0.5% more cells. On routed parasitics it
+# found 2,272 endpoints (run P9) and brought them to TNS -112 ps in about 450 buffers. Then only
+# the response and read slices' registers behind the AXI inputs were left, which already miss
+# setup, and it added some 350 buffers elsewhere over 600 passes with no gain. The resizer stops at
+# its cap with an error (RSZ-0060), which is expected here. What is left shows in the report.
 if {$partition_level} {
-  set hold_arguments {-max_buffer_percent 1}
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 0.5 \
+      -verbose} hold_error]} {
+    if {![string match *RSZ-0060* $hold_error]} {
+      error $hold_error
+    }
+    puts "hold repair stopped at its cap of 0.5% more cells"
+  }
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_arguments -verbose
 
 # Setup repair removes buffers and can break the slew limit again, so the design rules are
 # repaired once more before the final route.
