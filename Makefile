@@ -118,7 +118,7 @@ $(HEAD)/views/das_head.lef: $(HEAD)/$(HEAD_VIEW_SOURCE).odb $(HEAD)/views.inputs
 
 # Top level
 .PHONY: synth-mezdra_das floorplan-mezdra_das pdn-mezdra_das scan-mezdra_das place-mezdra_das
-.PHONY: check-floorplan-mezdra_das image-mezdra_das
+.PHONY: check-floorplan-mezdra_das image-mezdra_das image-grt-mezdra_das
 synth-mezdra_das: $(TOP)/1_synth.odb
 floorplan-mezdra_das: $(TOP)/2_floorplan.odb
 pdn-mezdra_das: $(TOP)/2_pdn.odb
@@ -146,6 +146,10 @@ check-floorplan-mezdra_das: $(TOP)/3_place.odb
 
 image-mezdra_das: $(TOP)/3_place.odb
 	xvfb-run -a $(call stage,mezdra_das,flow/tcl/image.tcl,image)
+
+# The top after global route, with its placement density and routing congestion
+image-grt-mezdra_das: $(TOP)/5_1_grt.odb
+	xvfb-run -a $(call stage,mezdra_das,flow/tcl/image.tcl,image_grt) IMAGE_SOURCE=5_1_grt IMAGE_HEATMAPS=1
 
 # Clock tree, routing and final views, at both levels
 LEVELS := das_head mezdra_das

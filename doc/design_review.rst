@@ -1,7 +1,7 @@
 Mezdra-DAS design review
 ========================
 
-Before design work started, the architecture was read against the customer's requirements with the aim of breaking it. Concrete cases were worked through step by step and the budgets were recomputed, and a fault was kept only if a failing case could be shown. The architecture was then changed as listed below, and the specification describes the changed design. Findings R1 to R11 come from the first reading, S1 to S5 from a second reading of the changed architecture, and T1 to T4 from a reading of the taller spine (runs P7 and P8).
+Before design work started, the architecture was read against the customer's requirements with the aim of breaking it. Concrete cases were worked through step by step and the budgets were recomputed, and a fault was kept only if a failing case could be shown. The architecture was then changed as listed below, and the specification describes the changed design. Findings R1 to R11 come from the first reading, S1 to S5 from a second reading of the changed architecture, T1 to T4 from a reading of the taller spine (runs P7 and P8), and T5 from a reading of the result slice as a FIFO (run P9).
 
 Every testbench run named here passes on the RTL (run B1 in ``runs/``). Entries that need a netlist, a routed layout or a timing run are still marked planned. Testbench runs are named by their plusarg (``+test=NAME``).
 
@@ -114,3 +114,8 @@ Every testbench run named here passes on the RTL (run B1 in ``runs/``). Entries 
      - narrows margin
      - None. The count follows from the widths that the estimate left out (see *Block outline and spine*), and any further growth of the top's logic must be counted against it.
      - runs S1 and P7
+   * - T5
+     - With the result slice as a two-entry FIFO, ``m_axis_tdata``, ``m_axis_tid`` and ``m_axis_tlast`` leave through a select after their flops, and the read pointer drives 260 selects. The output budget of 365 ps outside must then hold the pointer's fanout and the select as well as the wire to the east edge.
+     - narrows margin
+     - The interface text now says so. The outputs had 260 ps of slack after P8's tree, and none of them is among the failing endpoints after P9's. The read address interface keeps ``das_skid``, since ``m_axi_araddr`` had 2.8 ps of slack.
+     - runs P8 and P9

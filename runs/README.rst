@@ -402,3 +402,69 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 122,007 with the partition abstracts
      - ddf6246
      - ``p7_p8_top_spine.rst``
+   * - G3
+     - mezdra_das
+     - global route of P8's tree, setup repair keeping its buffers; stopped in hold repair
+     - -116.2
+     -
+     - -4.1 (during repair)
+     - 0
+     -
+     -
+     - 0db1a05 with the stage's setup and hold options changed, uncommitted
+     - ``p9_top_result_fifo.rst``
+   * - B4
+     - mezdra_das
+     - bench and mutants with the result slice as a FIFO
+     -
+     -
+     -
+     -
+     -
+     -
+     - a0a9be5 with the bench of 3b9e179
+     - ``b4_fifo_mutant.rst``
+   * - P9
+     - mezdra_das
+     - placement (ideal clocks), result slice as a FIFO
+     - -63.4
+     - -179.8
+     -
+     -
+     -
+     -
+     - a0a9be5
+     - ``p9_top_result_fifo.rst``
+   * - P9
+     - mezdra_das
+     - clock tree
+     - -32.6
+     - -1,965.8
+     - -1.5 (slow), -3.7 (fast)
+     -
+     -
+     - 121,836 with the partition abstracts
+     - a0a9be5
+     - ``p9_top_result_fifo.rst``
+   * - P9
+     - mezdra_das
+     - global route, repairs and a second route
+     - -220.0
+     - -11,315.4
+     - -13.5 (slow), -11.5 (fast)
+     - 0
+     -
+     - 121,932 with the partition abstracts
+     - a0a9be5, stage script of 9f5d821
+     - ``p9_top_result_fifo.rst``
+   * - P10
+     - mezdra_das
+     - clock tree, response slice as a FIFO as well, hold margin 5 ps (scratch)
+     - -42.3
+     - -867.0
+     - -19.0 (slow), -10.0 (fast)
+     -
+     -
+     - 121,765 with the partition abstracts
+     - 648e08f with two uncommitted changes
+     - ``p9_top_result_fifo.rst``
