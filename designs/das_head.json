@@ -38,7 +38,9 @@
       "rtl/das_reset_sync.sv",
       "rtl/das_compressor_4to2.sv",
       "rtl/das_compressor_row.sv",
+      "rtl/das_slice_control.sv",
       "rtl/das_skid.sv",
+      "rtl/das_fifo2.sv",
       "rtl/das_sample_in.sv",
       "rtl/das_addr_gen.sv",
       "rtl/das_fanout.sv",

@@ -25,7 +25,7 @@ module das_fifo2 #(
 );
 
   // out_valid and full hold the count of entries as in das_skid (one entry: out_valid; two:
-  // both), so the next-state equations are das_skid's.
+  // both), so the next state is das_skid's.
   logic             full;
   logic             full_next;
   logic             out_valid_next;
@@ -35,17 +35,16 @@ module das_fifo2 #(
   logic [WIDTH-1:0] entry_0;
   logic [WIDTH-1:0] entry_1;
 
-  always_comb begin
-    if (out_ready) begin
-      full_next = 1'b0;
-      out_valid_next = in_valid ? (full | in_ready) : full;
-      ready_next = 1'b1;
-    end else begin
-      full_next = in_valid ? ((full | in_ready) & out_valid) : (full & out_valid);
-      out_valid_next = in_valid ? (out_valid | full | in_ready) : (out_valid | full);
-      ready_next = in_valid ? !((full | in_ready) & out_valid) : !(full & out_valid);
-    end
-  end
+  das_slice_control u_control (
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .full           (full),
+    .full_next      (full_next),
+    .out_valid_next (out_valid_next),
+    .ready_next     (ready_next)
+  );
 
   // handshake state and pointers
   // A transfer in moves the write pointer, a transfer out the read pointer.

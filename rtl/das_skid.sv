@@ -34,20 +34,16 @@ module das_skid #(
   assign out_load = out_ready | !out_valid;
   assign spare_load = in_ready & out_valid & !out_ready;
 
-  // Either handshake input can be a port, so the next state is written as two levels of selects
-  // on them and nothing else follows but the open term of ready. Ready is low while the spare
-  // entry is full, so a take and a full spare entry never meet.
-  always_comb begin
-    if (out_ready) begin
-      spare_valid_next = 1'b0;
-      out_valid_next = in_valid ? (spare_valid | in_ready) : spare_valid;
-      ready_next = 1'b1;
-    end else begin
-      spare_valid_next = in_valid ? ((spare_valid | in_ready) & out_valid) : (spare_valid & out_valid);
-      out_valid_next = in_valid ? (out_valid | spare_valid | in_ready) : (out_valid | spare_valid);
-      ready_next = in_valid ? !((spare_valid | in_ready) & out_valid) : !(spare_valid & out_valid);
-    end
-  end
+  das_slice_control u_control (
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .full           (spare_valid),
+    .full_next      (spare_valid_next),
+    .out_valid_next (out_valid_next),
+    .ready_next     (ready_next)
+  );
 
   // handshake state
   always_ff @(posedge clk) begin
