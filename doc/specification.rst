@@ -203,6 +203,8 @@ Top
      - Register slice of two entries at the sample stream and the AXI interfaces.
    * - ``das_fifo2``
      - Register slice of two entries at the result stream, with the output selected by a read pointer.
+   * - ``das_slice_control``
+     - Next state of a register slice's handshake, shared by ``das_skid`` and ``das_fifo2``.
    * - ``das_ahb_regs``
      - AHB-Lite registers in the fabric domain.
    * - ``das_cfg_cdc``
