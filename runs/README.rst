@@ -457,6 +457,17 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 121,932 with the partition abstracts
      - a0a9be5, stage script of 9f5d821
      - ``p9_top_result_fifo.rst``
+   * - P9
+     - mezdra_das
+     - detailed route, extracted
+     - -138.1
+     - -8,480.2
+     - +3.2 (slow), -7.1 (fast)
+     - 0
+     - 0
+     - 121,932 with the partition abstracts
+     - a0a9be5, stage script of 9f5d821
+     - ``p9_top_result_fifo.rst``
    * - P10
      - mezdra_das
      - clock tree, response slice as a FIFO as well, hold margin 5 ps (scratch)

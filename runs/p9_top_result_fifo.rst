@@ -40,3 +40,22 @@ The twenty worst setup endpoints are scan feedthroughs that func mode times with
 
 The slew misses show why. The eight worst are nets between two wire buffers at the same height in two neighbouring channels, for example ``net67490`` from (131, 228) to (251, 249) um. Repair buffers a long net along the straight line from a north or south pin, over the partitions, and legalization then moves each buffer to the nearest row, which over a partition's upper half is a channel beside it rather than the spine. The net between two such buffers crosses a whole partition, where the top has no horizontal routing layer (``runs/mezdra_das_grt_congestion.png``, ``runs/mezdra_das_grt_density.png``, from ``make image-grt-mezdra_das``). The north and south pins are spread from 0.375 to 0.625 of the die's width. Gathered at the mouths of the middle channel, their buffers would stay in that channel.
 
+Detailed route
+--------------
+
+The detailed route of the global-route database (script of commit 9f5d821) took 1 h 7 min at eight threads, on a machine that also ran a CI check and a scratch run. It went from 17,033 violations after the first pass to 2,308 after the second and none at the end, with no antenna violations. From the stage's summary, on extracted parasitics::
+
+    setup WNS, slow (ps)                     -138.1
+    hold WNS, slow (ps)                         3.2
+    hold WNS, fast (ps)                        -7.1
+    setup TNS, slow (ps)                    -8480.2
+    setup violating endpoints                   333
+    hold violating endpoints                     63
+    max slew violations                         221
+    detailed route violations                     0
+    antenna violations                            0
+
+The fifteen worst setup endpoints are again the scan feedthroughs in func (``u_head_4/scan_in[2]`` at -138.1 ps, ``head_scan_out[19]`` at -109.6 ps). The worst hold endpoints at the fast corner are a scan input of the sample fan-out (-7.1 ps) and the response slice's registers behind ``m_axi_rdata`` (to -6.7 ps).
+
+The ECO stage failed on any hold miss once it had swapped a cell, and the top's routed database misses hold before any swap. The stage now fails only where the swaps make hold worse, in worst slack or in the number of failing endpoints.
+

@@ -92,6 +92,13 @@ set slews_before [sta::max_slew_violation_count]
 puts $report [format "before: setup WNS %s ps, %d endpoints, %d slew violations" \
   [sta::format_time $setup_before 1] [sta::endpoint_violation_count max] $slews_before]
 
+# Hold before the swaps
+# A routed database can come with hold misses of its own (the top's, run P9), so the swaps are
+# held to not making hold worse: neither its worst slack nor its count of failing endpoints.
+set hold_before [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
+  [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set hold_count_before [sta::endpoint_violation_count min]
+
 # Setup, round by round, on the worst path of every endpoint within the margin
 set swapped 0
 for {set round 1} {$round <= 20} {incr round} {
@@ -170,8 +177,12 @@ puts $report [format "%-34s %12d" "cells swapped for setup" $swapped]
 puts $report [format "%-34s %12d" "cells swapped for slew" $slew_swaps]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/5_3_eco_repair.rpt]
-if {min($hold_slow, $hold_fast) < 0 && ($swapped + $slew_swaps) > 0} {
-  error "eco: the swaps leave hold at [sta::format_time [expr {min($hold_slow, $hold_fast)}] 1] ps"
+set hold_after [expr {min($hold_slow, $hold_fast)}]
+set hold_count_after [sta::endpoint_violation_count min]
+if {($swapped + $slew_swaps) > 0 && $hold_after < 0
+    && ($hold_after < $hold_before - 1e-13 || $hold_count_after > $hold_count_before)} {
+  error "eco: the swaps leave hold at [sta::format_time $hold_after 1] ps on $hold_count_after endpoints,\
+    against [sta::format_time $hold_before 1] ps on $hold_count_before before"
 }
 
 if {[llength $scan_enable]} {
