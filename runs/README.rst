@@ -479,3 +479,25 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 121,765 with the partition abstracts
      - 648e08f with two uncommitted changes
      - ``p9_top_result_fifo.rst``
+   * - P9
+     - mezdra_das
+     - ECO by threshold-voltage swaps, extracted
+     - -98.9
+     -
+     - +3.2 (slow), -7.1 (fast)
+     - 0
+     - 0
+     -
+     - a0a9be5, ECO script of the commit that records it
+     - ``p9_top_result_fifo.rst``
+   * - P11
+     - mezdra_das
+     - clock tree, north and south pins at the middle channel (scratch)
+     - -39.5
+     - -1,976.5
+     - -12.9 (slow), -6.5 (fast)
+     -
+     -
+     - 121,961 with the partition abstracts
+     - 883b0e9 with the pin window changed, uncommitted
+     - ``p9_top_result_fifo.rst``

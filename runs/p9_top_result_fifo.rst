@@ -38,7 +38,7 @@ The stage was run again with that cap (script of commit 9f5d821), on the same tr
 
 The twenty worst setup endpoints are scan feedthroughs that func mode times with 300 ps outside: ``head_scan_in`` to a partition's ``scan_in`` (``u_head_7/scan_in[1]`` at -220.0 ps) and a partition's ``scan_out`` to ``head_scan_out``. The hold misses are in the collection chain's slots (``u_collect/slot``, to -13.5 ps at SS), which appeared after hold repair, with the second repair and route.
 
-The slew misses show why. The eight worst are nets between two wire buffers at the same height in two neighbouring channels, for example ``net67490`` from (131, 228) to (251, 249) um. Repair buffers a long net along the straight line from a north or south pin, over the partitions, and legalization then moves each buffer to the nearest row, which over a partition's upper half is a channel beside it rather than the spine. The net between two such buffers crosses a whole partition, where the top has no horizontal routing layer (``runs/mezdra_das_grt_congestion.png``, ``runs/mezdra_das_grt_density.png``, from ``make image-grt-mezdra_das``). The north and south pins are spread from 0.375 to 0.625 of the die's width. Gathered at the mouths of the middle channel, their buffers would stay in that channel.
+The slew misses show why. The eight worst are nets between two wire buffers at the same height in two neighbouring channels, for example ``net67490`` from (131, 228) to (251, 249) um. Repair buffers a long net along the straight line from a north or south pin, over the partitions, and legalization then moves each buffer to the nearest row, which over a partition's upper half is a channel beside it rather than the spine. The net between two such buffers crosses a whole partition, where the top has no horizontal routing layer (``runs/mezdra_das_grt_congestion.png``, ``runs/mezdra_das_grt_density.png``, from ``make image-grt-mezdra_das``). The north and south pins are spread from 0.375 to 0.625 of the die's width. Scratch run P11 gathered them within 16 um of the middle channel's centre and rebuilt P9's netlist to the clock tree (-39.5 ps, TNS -1,976.5 ps, hold -12.9 ps slow and -6.5 ps fast, 10,470 hold buffers). A check that routed it, repaired the design rules once and routed it again (``grt_check.tcl`` in the scratch folder, not committed) still found 128 pins over the slew limit, the worst again wire buffers (513 ps), so gathering the pins alone does not cure it.
 
 Detailed route
 --------------
@@ -57,5 +57,13 @@ The detailed route of the global-route database (script of commit 9f5d821) took 
 
 The fifteen worst setup endpoints are again the scan feedthroughs in func (``u_head_4/scan_in[2]`` at -138.1 ps, ``head_scan_out[19]`` at -109.6 ps). The worst hold endpoints at the fast corner are a scan input of the sample fan-out (-7.1 ps) and the response slice's registers behind ``m_axi_rdata`` (to -6.7 ps).
 
-The ECO stage failed on any hold miss once it had swapped a cell, and the top's routed database misses hold before any swap. The stage now fails only where the swaps make hold worse, in worst slack or in the number of failing endpoints.
+The ECO stage failed on any hold miss once it had swapped a cell, and the top's routed database misses hold before any swap. The stage now fails only where the swaps make hold worse, in worst slack or in the number of failing endpoints. Its first run with that rule swapped 1,378 cells for setup and 56 for slew, took setup to -98.9 ps on 55 endpoints, and failed, since hold went to -18.2 ps at the fast corner on 133 endpoints::
+
+    Error: eco.tcl, 186 eco: the swaps leave hold at -18.2 ps on 133 endpoints, against -7.1 ps on 58 before
+
+Cells whose output has less than 10 ps of hold slack now keep their flavour. The second run swapped 990 cells for setup and 56 for slew::
+
+    after: setup WNS -98.9 ps, 142 endpoints, 138 slew violations, hold WNS 3.2 ps (slow) -7.1 ps (fast)
+
+The partition's ECO was not run again with the new rule, since its database is kept from run F4.
 

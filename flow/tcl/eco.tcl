@@ -68,9 +68,29 @@ proc on_clock_net {inst} {
 }
 
 set swap_list {}
+# A cell whose output has less than 10 ps of hold slack keeps its flavour, since a faster one
+# would take that slack. Without this guard the top's swaps took hold from -7.1 ps to -18.2 ps at
+# the fast corner (run P9).
+proc hold_tight {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < 10.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_faster {inst} {
   global swap_list
-  if {[on_clock_net $inst]} {
+  if {[on_clock_net $inst] || [hold_tight $inst]} {
     return 0
   }
   set master [faster_master [[$inst getMaster] getName]]
