@@ -490,6 +490,17 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - a0a9be5, ECO script of the commit that records it
      - ``p9_top_result_fifo.rst``
+   * - P9
+     - mezdra_das
+     - final database and GDS
+     - -98.9
+     - -2,090.3
+     - +3.2 (slow), -7.1 (fast)
+     - 0
+     - 0
+     - 121,932 with the partition abstracts
+     - a0a9be5, stage scripts of c6e7600, GDS line of the landing commit
+     - ``p9_top_result_fifo.rst``
    * - P11
      - mezdra_das
      - clock tree, north and south pins at the middle channel (scratch)

@@ -67,3 +67,18 @@ Cells whose output has less than 10 ps of hold slack now keep their flavour. The
 
 The partition's ECO was not run again with the new rule, since its database is kept from run F4.
 
+Final database and GDS
+----------------------
+
+The final stage wrote the database, netlist and parasitics. Its GDS merge stopped at first, because the top's configuration did not name the partition's GDS (``LEF Cell 'das_head' has no matching GDS/OAS cell``). With ``ADDITIONAL_GDS`` set, the merge wrote the top's GDS. From the final stage's summary::
+
+    setup WNS, slow (ps)                      -98.9
+    hold WNS, slow (ps)                         3.2
+    hold WNS, fast (ps)                        -7.1
+    setup TNS, slow (ps)                    -2090.3
+    setup violating endpoints                   142
+    hold violating endpoints                     58
+    max slew violations                         138
+
+The routed picture (``runs/mezdra_das_route.png``, ``make image-mezdra_das`` with ``IMAGE_SOURCE=6_final``) shows the north pins' nets running along the margin above the partitions to the channels at x = 131 and 381 um, and down those channels to the spine. The top's configuration changed after its synthesis (the GDS line only), and its stamps were written again by hand instead of rebuilding it.
+

@@ -19,6 +19,8 @@ export DERATE_TCL    = $(PROJECT_ROOT)/scripts/derate.tcl
 HEAD_VIEWS = $(PROJECT_ROOT)/build/das_head/views
 export ADDITIONAL_LEFS = $(HEAD_VIEWS)/das_head.lef
 export ADDITIONAL_LIBS = $(HEAD_VIEWS)/das_head_slow.lib
+# The partition's own GDS goes into the top's at the merge.
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/das_head/6_final.gds
 
 # Corners
 export CORNER            = WC
