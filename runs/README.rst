@@ -501,6 +501,17 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 121,932 with the partition abstracts
      - a0a9be5, stage scripts of c6e7600, GDS line of the landing commit
      - ``p9_top_result_fifo.rst``
+   * - F5
+     - mezdra_das
+     - sign-off checks placement, macros, routing and antenna of P9's final database
+     -
+     -
+     -
+     -
+     -
+     -
+     - the landing commit's files, P9's database
+     - ``p9_top_result_fifo.rst``
    * - P11
      - mezdra_das
      - clock tree, north and south pins at the middle channel (scratch)

@@ -82,3 +82,8 @@ The final stage wrote the database, netlist and parasitics. Its GDS merge stoppe
 
 The routed picture (``runs/mezdra_das_route.png``, ``make image-mezdra_das`` with ``IMAGE_SOURCE=6_final``) shows the north pins' nets running along the margin above the partitions to the channels at x = 131 and 381 um, and down those channels to the spine. The top's configuration changed after its synthesis (the GDS line only), and its stamps were written again by hand instead of rebuilding it.
 
+First sign-off checks of the top (run F5)
+-----------------------------------------
+
+``signoff run signoff/mezdra_das.toml --only lock,placement,macros,routing,antenna -j 4`` on P9's final database and GDS passed every item of the four checks: placement 4 of 5, macros 7 of 8, routing 6 of 7 and antenna 0 of 1 items, the one failing item of each being the pending row that named the check, with nothing left to fail under it (``nothing fails under the pending row mezdra_das:routing: remove the row``). The kit has no antenna rules, and the SRAM views were not compared at this level, since the top places no SRAM. The four rows are removed from the pending list. The checks took 21 s, 37 s, 368 s and 783 s. The rest of the top's sign-off run (timing, clocks, electrical, power, IR, DRC, LVS, netlist checks) was not run.
+
