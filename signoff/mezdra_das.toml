@@ -36,6 +36,44 @@ ports = ["scan_in*", "scan_out*", "head_scan_in*", "head_scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# clock-domain crossings, all inside das_cfg_cdc and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_fabric_reset_sync.stage1"]
+reason = "each reset pin is asynchronous and reaches only its domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.apply_request", "u_cfg_cdc.apply_ack", "u_cfg_cdc.status_request", "u_cfg_cdc.status_ack"]
+reason = "four-phase request and acknowledge of the apply and status handshakes, each through a das_sync of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.apply_ctrl", "u_cfg_cdc.apply_base", "u_cfg_cdc.apply_width", "u_cfg_cdc.apply_height"]
+reason = "the apply snapshot is loaded before the request rises and stays until the acknowledge has fallen; the core reads it only while it holds the apply, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_snapshot"]
+reason = "the status snapshot is loaded while the request is low and stays until the acknowledge has fallen; the fabric copies it on the synchronized request"
+
+# ports that the block does not use or drives constant, as the interface specifies
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every transfer ends OKAY, so HRESP is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a 32-bit word access, so the byte address bits and HSIZE are not used, and a transfer is taken on HTRANS[1] alone (NONSEQ or SEQ)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "every read is a single beat, so RLAST must be high and the block does not check it"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
