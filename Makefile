@@ -219,13 +219,13 @@ model:
 # Each covers a target that the sign-off command does not measure, and fails on a miss. They
 # judge the final databases; CHECK_STAGE=3_place runs them on the placed ones.
 CHECK_STAGE ?= 6_final
-.PHONY: own-checks reset-four-state utilization-channels idle-power
+.PHONY: own-checks reset-four-state utilization-channels idle-power ir-total
 .PHONY: clock-trunk-layers-das_head clock-trunk-layers-mezdra_das
 .PHONY: scan-shift-das_head scan-shift-mezdra_das slvt-share-das_head slvt-share-mezdra_das
 
 own-checks: clock-trunk-layers-das_head clock-trunk-layers-mezdra_das \
 	reset-four-state scan-shift-das_head scan-shift-mezdra_das slvt-share-das_head \
-	slvt-share-mezdra_das utilization-channels idle-power
+	slvt-share-mezdra_das utilization-channels idle-power ir-total
 
 reset-four-state:
 	python3 scripts/reset_four_state.py --out $(BUILD)/reset_four_state
@@ -251,6 +251,11 @@ utilization-channels:
 flat-timing:
 	$(foreach corner,slow typical fast,$(call stage,mezdra_das,scripts/flat_timing.tcl,flat_timing_$(corner)) \
 		FLAT_CORNER=$(corner) HEAD_RESULTS=$(HEAD) OPENROAD_EXE=$$(command -v sta) &&) true
+
+# Static IR drop of both levels together: the top's drop at each partition copy's pins plus the
+# partition's own, from the two levels' sign-off runs.
+ir-total:
+	python3 scripts/ir_total.py $(BUILD)/signoff/mezdra_das $(BUILD)/signoff/das_head
 
 # Idle power needs the bench's sign-off folder for its simulation command.
 idle-power:
