@@ -106,7 +106,7 @@ In shift mode a chain runs from a north pin of the top, over the top's wiring, i
      - 6,000 ps
      - 545 ps
 
-The chains carry no data in functional mode, but the scan flop's setup check on its scan input holds whatever the scan enable is, so the chains are timed at the functional period as well. A partition's scan ports take the same 60% outside share as its other ports. At the top the scan pins are held static in functional mode, and 300 ps outside leaves room for the wire from the north pins across the north row of partitions to the south row. The top's fourth chain holds the ``fabric_clk`` flops (the scan stitching sorts the clock domains by name and gives the last chains to ``fabric_clk``), so ``scan_in[3]`` and ``scan_out[3]`` are timed against ``fabric_clk``.
+The chains carry no data in functional mode, but the scan flop's setup check on its scan input holds whatever the scan enable is, so the chains are timed at the functional period as well. A partition's scan ports take the same 60% outside share as its other ports. At the top the scan pins are held static in functional mode and take 300 ps outside. The partitions' chains pass the top through an AND with ``scan_en`` at each end, so in functional mode, where the case analysis holds ``scan_en`` at 0, ``head_scan_in`` and ``head_scan_out`` start and end no path. Without the gates these feedthroughs ran from the north pins across the north row of partitions to the south row, and after the top's detailed route the worst of them missed by 138.1 ps (run P9). The top's own chains start and end at spine registers and keep their functional checks. The top's fourth chain holds the ``fabric_clk`` flops (the scan stitching sorts the clock domains by name and gives the last chains to ``fabric_clk``), so ``scan_in[3]`` and ``scan_out[3]`` are timed against ``fabric_clk``.
 
 Electrical limits
 -----------------

@@ -354,6 +354,29 @@ Port timing
 
 Each stream and AXI interface of ``mezdra_das`` has a register slice of two entries at its ports. Every output of these interfaces comes from a flop, the result stream's data, ID and TLAST through one select between the slice's two entries, and no input reaches an output in the same cycle. Each slice adds one ``core_clk`` cycle: a beat reaches the sample logic, a read leaves for the scratchpad, a response reaches the fill logic and a result leaves on ``m_axis`` one cycle later than it would without it. A slice passes one transfer every cycle while the far side is ready. When its output stalls, it takes one more transfer, and its ready is low from the next cycle until that transfer has moved on.
 
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Low in func mode. High in shift mode, where both clocks run at 10 ns and every clock gate is held open.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - The top's own four chains. ``scan_out`` is tied low in the RTL and connected by scan insertion. With ``scan_en`` low, ``scan_in`` is ignored.
+   * - ``head_scan_in``, ``head_scan_out``
+     - in, out
+     - 32, 32
+     - Chain ``k`` of partition ``h`` runs from ``head_scan_in[4h+k]`` to ``head_scan_out[4h+k]``. Both pass the top through an AND with ``scan_en``: with ``scan_en`` low the partitions' chains see 0 at their inputs, ``head_scan_in`` is ignored and ``head_scan_out`` is 0.
+
 Head partition ports
 --------------------
 

@@ -187,6 +187,14 @@ module mezdra_das
   // Scan chains are stitched by scan insertion.
   assign scan_out = '0;
 
+  // The partitions' chains pass the top only in shift. With scan_en low, as in func, each
+  // partition's scan inputs see 0 and head_scan_out holds 0, so no func path runs from the test
+  // pins on the north edge across the die to a partition and back.
+  logic [4*HEADS-1:0]               head_scan_in_shift;
+  logic [4*HEADS-1:0]               head_scan_out_shift;
+  assign head_scan_in_shift = head_scan_in & {4*HEADS{scan_en}};
+  assign head_scan_out = head_scan_out_shift & {4*HEADS{scan_en}};
+
   // reset synchronizers
   das_reset_sync u_core_reset_sync (
     .clk    (core_clk),
@@ -538,8 +546,8 @@ module mezdra_das
     .stat_idle  (stat_idle[0]),
     .stat_hit   (stat_hit[0]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[3:0]),
-    .scan_out   (head_scan_out[3:0])
+    .scan_in    (head_scan_in_shift[3:0]),
+    .scan_out   (head_scan_out_shift[3:0])
   );
 
   das_head u_head_1 (
@@ -559,8 +567,8 @@ module mezdra_das
     .stat_idle  (stat_idle[1]),
     .stat_hit   (stat_hit[1]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[7:4]),
-    .scan_out   (head_scan_out[7:4])
+    .scan_in    (head_scan_in_shift[7:4]),
+    .scan_out   (head_scan_out_shift[7:4])
   );
 
   das_head u_head_2 (
@@ -580,8 +588,8 @@ module mezdra_das
     .stat_idle  (stat_idle[2]),
     .stat_hit   (stat_hit[2]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[11:8]),
-    .scan_out   (head_scan_out[11:8])
+    .scan_in    (head_scan_in_shift[11:8]),
+    .scan_out   (head_scan_out_shift[11:8])
   );
 
   das_head u_head_3 (
@@ -601,8 +609,8 @@ module mezdra_das
     .stat_idle  (stat_idle[3]),
     .stat_hit   (stat_hit[3]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[15:12]),
-    .scan_out   (head_scan_out[15:12])
+    .scan_in    (head_scan_in_shift[15:12]),
+    .scan_out   (head_scan_out_shift[15:12])
   );
 
   das_head u_head_4 (
@@ -622,8 +630,8 @@ module mezdra_das
     .stat_idle  (stat_idle[4]),
     .stat_hit   (stat_hit[4]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[19:16]),
-    .scan_out   (head_scan_out[19:16])
+    .scan_in    (head_scan_in_shift[19:16]),
+    .scan_out   (head_scan_out_shift[19:16])
   );
 
   das_head u_head_5 (
@@ -643,8 +651,8 @@ module mezdra_das
     .stat_idle  (stat_idle[5]),
     .stat_hit   (stat_hit[5]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[23:20]),
-    .scan_out   (head_scan_out[23:20])
+    .scan_in    (head_scan_in_shift[23:20]),
+    .scan_out   (head_scan_out_shift[23:20])
   );
 
   das_head u_head_6 (
@@ -664,8 +672,8 @@ module mezdra_das
     .stat_idle  (stat_idle[6]),
     .stat_hit   (stat_hit[6]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[27:24]),
-    .scan_out   (head_scan_out[27:24])
+    .scan_in    (head_scan_in_shift[27:24]),
+    .scan_out   (head_scan_out_shift[27:24])
   );
 
   das_head u_head_7 (
@@ -685,8 +693,8 @@ module mezdra_das
     .stat_idle  (stat_idle[7]),
     .stat_hit   (stat_hit[7]),
     .scan_en    (scan_en),
-    .scan_in    (head_scan_in[31:28]),
-    .scan_out   (head_scan_out[31:28])
+    .scan_in    (head_scan_in_shift[31:28]),
+    .scan_out   (head_scan_out_shift[31:28])
   );
 
 endmodule

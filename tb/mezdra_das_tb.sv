@@ -61,7 +61,9 @@ module mezdra_das_tb;
   logic         ahb_hreadyout;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
+  logic [3:0]   scan_in;
   logic [3:0]   scan_out;
+  logic [31:0]  head_scan_in;
   logic [31:0]  head_scan_out;
 
   mezdra_das dut (
@@ -100,9 +102,9 @@ module mezdra_das_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_in       (4'h0),
+    .scan_in       (scan_in),
     .scan_out      (scan_out),
-    .head_scan_in  (32'h0),
+    .head_scan_in  (head_scan_in),
     .head_scan_out (head_scan_out)
   );
 
@@ -503,6 +505,21 @@ module mezdra_das_tb;
       check(!s_axis_tready, "s_axis_tready is high while core_rst_n is low");
       check(!m_axis_tvalid, "m_axis_tvalid is high while core_rst_n is low");
     end
+
+  // Test ports in func
+  // With scan_en low the scan inputs are ignored, so they carry changing values throughout, and
+  // head_scan_out holds 0. The values come from a shift register of their own, which leaves the
+  // random sequence of the tests as it was.
+  logic [31:0] scan_pattern = 32'h2545_F491;
+
+  always @(posedge core_clk)
+    scan_pattern <= {scan_pattern[30:0], scan_pattern[31] ^ scan_pattern[21] ^ scan_pattern[1] ^ scan_pattern[0]};
+
+  assign scan_in = scan_pattern[3:0];
+  assign head_scan_in = scan_pattern;
+
+  always @(posedge core_clk)
+    check(head_scan_out == 32'h0, $sformatf("head_scan_out is 0x%08x with scan_en low", head_scan_out));
 
   // Idle window
   bit idle_watch = 1'b0;

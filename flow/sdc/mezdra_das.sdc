@@ -96,9 +96,11 @@ set_output_delay {*}$core_arrival -min 0 $south_outputs
 # core_clk and fabric_clk: test
 # In shift the tester and pads take 4000 ps outside, and 2000 ps of wire
 # from the north pins to a partition leave it 4000 ps inside. In func the
-# scan ports are held static, and 300 ps outside leaves room for the wire
-# from the north pins to the far row of partitions. Chain 3 holds the
-# fabric_clk flops, so its ports are timed against fabric_clk.
+# scan ports are held static and take 300 ps outside. The partitions'
+# chains pass the top through an AND with scan_en, which the case analysis
+# above holds at 0 in func, so head_scan_in and head_scan_out have no func
+# path. Chain 3 holds the fabric_clk flops, so its ports are timed against
+# fabric_clk.
 if {$mode eq "shift"} {
   set scan_delay 4000
   set scan_en_delay 4000
