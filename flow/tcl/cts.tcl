@@ -407,6 +407,27 @@ set ::clock_tree_built 1
 set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(SDC_FILE)
 
+# Hold margin at the partitions' inputs, for the flow only
+# A partition's timing view holds each input's hold check as one number, which the top's early
+# and late derates do not reach, while flat timing derates the clock and data paths inside the
+# partition too. After run P9, flat timing at the fast corner found the partitions' edge
+# registers 29 to 31 ps worse than sign-off did with the views (u_head_3/smp_data[46]: +14.2 ps
+# with the views, -16.7 ps flat). The spine's paths into the partitions keep 190 ps of setup
+# slack or more at the slow corner, so hold is repaired there with 30 ps more. The uncertainty
+# goes to the partitions' clock pins and so reaches only their input checks. It is written into
+# 4_cts.sdc for the global route's repair; sign-off reads the SDC itself and does not see it.
+set partition_hold_margin 30
+set partition_clock_pins [get_pins -quiet u_head_*/core_clk]
+if {[llength $partition_clocks] && [llength $partition_clock_pins] != 8} {
+  error "cts: [llength $partition_clock_pins] partition clock pins, expected 8"
+}
+if {[llength $partition_clock_pins]} {
+  # the SDC's 8 ps of hold uncertainty on core_clk, and the margin
+  set hold_uncertainty [expr {8 + $partition_hold_margin}]
+  set_clock_uncertainty -hold $hold_uncertainty $partition_clock_pins
+  puts "cts: hold uncertainty $hold_uncertainty ps at [llength $partition_clock_pins] partition clock pins"
+}
+
 # Timing repair
 # Both corners are loaded, so setup is repaired at the slow corner and hold at the slow and fast
 # ones. Setup is repaired with scan_en held at 0, as in func. Left free, the enable's buffer
