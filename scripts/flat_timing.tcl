@@ -6,7 +6,8 @@
 # levels' own cells and wires. Run by the flow's stage machinery with the top's settings:
 #   FLAT_CORNER     slow, typical or fast
 #   HEAD_RESULTS    the partition's build folder (6_final.v and 6_final.spef)
-# The worst paths go to REPORTS_DIR/flat_timing_CORNER.rpt and a summary line to the log. A
+# The worst paths go to REPORTS_DIR/flat_timing_CORNER.rpt, every failing endpoint to
+# flat_timing_CORNER_violations.rpt and a summary line to the log. A
 # missing file, an unlinked instance or a copy without parasitics fails the run.
 
 set corner $::env(FLAT_CORNER)
@@ -87,6 +88,11 @@ if {[llength $unannotated]} {
   error "flat_timing: [llength $unannotated] loaded nets without parasitics, such as [lindex $unannotated 0] (see $report_file.annotation)"
 }
 
+# every failing endpoint, for counting by kind
+report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 \
+  -format end > $::env(REPORTS_DIR)/flat_timing_${corner}_violations.rpt
+report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 \
+  -format end >> $::env(REPORTS_DIR)/flat_timing_${corner}_violations.rpt
 report_checks -path_delay max -group_path_count 10 -format end >> $report_file
 report_checks -path_delay min -group_path_count 10 -format end >> $report_file
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
