@@ -38,7 +38,7 @@ Every testbench run named here passes on the RTL (run B1 in ``runs/``). Entries 
      - The kit's data macro model ORs write data into an array that starts unknown, and the tag macro has only an empty stub. The first fill reads back unknown data, and a refill of a line reads the OR of two pixels.
      - breaks verification
      - Own models of both macros in which a write replaces the word, keeping the kit's ``ce_in`` behaviour, used at RTL and netlist level.
-     - ``+test=thrash`` with refills of one line, on RTL and netlist (planned)
+     - ``+test=thrash`` with refills of one line, on RTL in the bench, and on the final netlists in the sign-off runs' gate-level simulation from random and all-ones start states: the partition's netlist in its own run (run F7), the top's netlist with the partitions' RTL in the top's (run F6)
    * - R6
      - With the result stream held low and all points hitting, queries 2 to 5 wait in slots 2, 3, 0 and 1. Every hit frees its pending entry and returns its credit, so query 6 is admitted into slot 2 on top of query 2.
      - breaks function
@@ -63,12 +63,12 @@ Every testbench run named here passes on the RTL (run B1 in ``runs/``). Entries 
      - The output ports appeared to be budgeted without clock-to-Q, uncertainty and launch latency, and the partition's 60/40 port split appeared to leave only about 337 ps for a 200 ps clock tree and clock-to-Q.
      - no fault
      - No change. Port delays at both levels are counted from the mean clock arrival at the port registers, so the tree's latency cancels. An AXI output keeps 382 ps for about 270 ps of clock-to-Q and wire. The crossing itself is judged by flat timing, with the top's spine registers balanced to the partitions' insertion delay.
-     - placed port timing at the slow corner at both levels (runs C2 and P5b) and the partition's routed port timing in sign-off (run F4); flat timing of the block (planned, the top is not routed)
+     - placed port timing at the slow corner at both levels (runs C2 and P5b) and the partition's routed port timing in sign-off (run F4); the top's routed port timing in its sign-off run (run F6); flat timing of both levels' final netlists (run X1), where the spine's paths into the partitions meet setup but miss hold by up to 16.7 ps at the fast corner, 29 to 31 ps worse than with the partitions' views
    * - R11
      - A 12 um channel end holds about 125 pin slots on one layer against 177 AXI pins, and the spine's 40 um west end holds 416 slots on M4 alone against 419 sample-stream pins.
      - floorplan risk
      - AXI, AHB, clock, reset and test pins on M7 along the middle of the south and north edges, routed over the partitions. Stream pins on M4 and M6 at the spine ends, 728 slots.
-     - floorplan check of pins by edge and layer in CI (passes for ``das_head``, run P1; planned for the top)
+     - floorplan check of pins by edge and layer (in CI for ``das_head``, passes since run P1; for the top ``make check-floorplan-mezdra_das``, outside CI, passes on the placed top of run P9)
    * - S1
      - A query with an early TLAST, or the rest of a query that a core reset interrupted, reaches the partitions with fewer than sixteen points. Its reorder slot never completes and never retires, and because queries retire in order the block stops.
      - breaks function

@@ -162,11 +162,13 @@ The block is full scan. In shift mode ``scan_en`` is high and both clocks run at
    * - Top, chains 0 to 3
      - ``scan_in[k]``
      - ``scan_out[k]``
-     - not yet measured
+     - 4,481, 4,481, 4,480 (``core_clk``) and 547 (``fabric_clk``) flops (scan shift simulation on the final top of run P9)
    * - Partition ``h``, chain ``k`` (0 to 3)
      - ``head_scan_in[4h+k]``
      - ``head_scan_out[4h+k]``
-     - not yet measured
+     - 1,506 to 1,509 flops (scan shift simulation on the final partition of run C2)
+
+The partitions' chains pass the top through an AND with ``scan_en`` at each end, so ``head_scan_out`` is 0 while ``scan_en`` is low.
 
 The scan flops chain through their inverting QN outputs, so a bit is inverted at every flop. A chain of odd length delivers its input inverted at its output, which the test patterns must account for.
 

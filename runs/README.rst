@@ -523,3 +523,47 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 121,961 with the partition abstracts
      - 883b0e9 with the pin window changed, uncommitted
      - ``p9_top_result_fifo.rst``
+   * - F6
+     - mezdra_das
+     - whole sign-off run of P9's final database: SIGNOFF FAIL
+     - -95.6
+     -
+     - +4.4 (FF)
+     -
+     - 0 (DRC on 312 windows)
+     -
+     - 0c94ae9, P9's database
+     - ``f6_top_signoff.rst``
+   * - F7
+     - das_head
+     - whole sign-off run of C2's final database again: SIGNOFF PASS
+     - +5.76
+     -
+     - +10.1 (FF)
+     -
+     - 0
+     -
+     - 0c94ae9, C2's database
+     - ``f6_top_signoff.rst``
+   * - F6b
+     - mezdra_das
+     - sign-off power and IR drop of P9 with the partitions' power (F7)
+     -
+     -
+     -
+     -
+     -
+     -
+     - b7bbe26, P9's database
+     - ``f6_top_signoff.rst``
+   * - X1
+     - both
+     - flat timing of C2's and P9's final netlists, three corners
+     - -156.2 (SS)
+     -
+     - -16.7 (FF)
+     -
+     -
+     -
+     - 0c94ae9; slow and fast again at b7bbe26
+     - ``x1_flat_timing.rst``

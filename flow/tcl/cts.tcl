@@ -408,11 +408,11 @@ set ::env(SCAN_EN_FREE) 1
 read_sdc $::env(SDC_FILE)
 
 # Hold margin at the partitions' inputs, for the flow only
-# A partition's timing view holds each input's hold check as one number, which the top's early
-# and late derates do not reach, while flat timing derates the clock and data paths inside the
-# partition too. After run P9, flat timing at the fast corner found the partitions' edge
-# registers 29 to 31 ps worse than sign-off did with the views (u_head_3/smp_data[46]: +14.2 ps
-# with the views, -16.7 ps flat). The spine's paths into the partitions keep 190 ps of setup
+# After run P9, flat timing at the fast corner found the partitions' edge registers 29 to 31 ps
+# worse than sign-off did with the views (u_head_3/smp_data[46]: +14.2 ps with the views,
+# -16.7 ps flat, run X1). Part of it is that a view holds each input's hold check as one number,
+# which the top's derates on cell and net delays do not reach, while flat timing derates the
+# clock and data paths inside the partition too; the rest is not explained. The spine's paths into the partitions keep 190 ps of setup
 # slack or more at the slow corner, so hold is repaired there with 30 ps more. The uncertainty
 # goes to the partitions' clock pins and so reaches only their input checks. It is written into
 # 4_cts.sdc for the global route's repair; sign-off reads the SDC itself and does not see it.
