@@ -281,7 +281,7 @@ Resets and modes
 
 The minimum low time of ``core_rst_n`` must let the reset reach the farthest partition and clear it. That takes two cycles in the synchronizer, four spine stages, the partition's edge register, one cycle for the clock gate to open and four cycles in which the partition's gated logic is held in reset, ``2 + 4 + 1 + 1 + 4 = 12`` cycles. The specified 16 cycles leave four cycles of margin. For ``fabric_rst_n``, the two synchronizer cycles and the data phase of a transfer captured before the reset take three cycles, and the specified eight leave margin. Only when every part has been in reset together are all misses in flight and all outstanding reads gone.
 
-Scan is full scan with ASAP7's SDFH flops. Each partition has four chains and the top has four. The SDFH flop's QN output drives the next flop's scan input, so the data is inverted at every flop along a chain, and a chain of odd length returns ``scan_in`` inverted at ``scan_out``. Every clock gate takes ``scan_en`` on its test enable, so all flops are clocked in shift mode. No chain ends on the first stage of a synchronizer.
+Scan is full scan with ASAP7's SDFH flops. Each partition has four chains and the top has four. The SDFH flop's QN output drives the next flop's scan input, so the data is inverted at every flop along a chain, and a chain of odd length returns ``scan_in`` inverted at ``scan_out``. Every clock gate takes ``scan_en`` on its test enable, so all flops are clocked in shift mode. No chain ends on the first stage of a synchronizer. A partition's chains run from ``head_scan_in`` to ``head_scan_out`` through an AND with ``scan_en`` at each end in the top, so in functional mode the partitions see 0 at their scan inputs, ``head_scan_out`` is 0, and no path runs from the north test pins across the die and back.
 
 Power and IR drop
 -----------------
@@ -440,6 +440,12 @@ Our own checks cover what the sign-off command does not measure. Each prints one
    * - Idle power
      - ``scripts/idle_power.sh`` and ``scripts/idle_power.tcl``, ``make idle-power``
      - Standard-cell power in the workload run's idle window at most 15% of that in its load window
+   * - IR drop of both levels
+     - ``scripts/ir_total.py``, ``make ir-total``
+     - For each partition copy and rail, the top's worst drop at the copy's supply pins plus the partition's own worst drop, both from the sign-off runs' analyses, at most 3% of the supply
+   * - Flat timing
+     - ``scripts/flat_timing.tcl``, ``make flat-timing``
+     - Setup and hold in ``func`` at each corner on both levels' final netlists and parasitics linked flat; it reports the worst paths and every failing endpoint, and fails only where a file, a link or a net's parasitics is missing
 
 Icarus cannot compile the RTL itself, because it rejects variable indices into multi-dimensional packed arrays, so the four-state check has Yosys elaborate the RTL with ``read_slang`` and write it out as plain Verilog. No register gets an initial value, and the script fails if the written netlist holds one or if no control output is unknown at time zero. The SRAM wrappers keep their macros as black boxes, which the simulation fills with the models in ``sim/``, and the clock gate cell gets a behavioural latch model in ``tb/reset/``. Data outputs (``miss_data``, ``res_data``, ``m_axis_tdata``, ``m_axis_tid``, ``m_axi_araddr``, ``m_axi_arid``, ``ahb_hrdata``) may be unknown while their valid is low and are not checked. The converted netlist is more pessimistic than the RTL where a multiplexer select is unknown, so an unknown that the check reports is traced to the RTL before it is recorded.
 

@@ -567,3 +567,36 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - 0c94ae9; slow and fast again at b7bbe26
      - ``x1_flat_timing.rst``
+   * - P12
+     - mezdra_das
+     - final database and GDS, partitions' chains gated by scan_en, 30 ps more hold at the partitions' inputs
+     - -11.3
+     - -41.5
+     - -8.6 (slow), -29.9 (fast)
+     - 0
+     - 0
+     - 122,040 with the partition abstracts
+     - 71a606d, stage scripts of 98c3a27
+     - ``p12_top_scan_gates.rst``
+   * - F8
+     - mezdra_das
+     - sign-off run of P12's final database, all but DRC and mutants: SIGNOFF FAIL
+     - -4.0
+     -
+     - -14.3 (FF)
+     -
+     - not run
+     -
+     - 4dd3ac2, P12's database
+     - ``p12_top_scan_gates.rst``
+   * - X2
+     - both
+     - flat timing of C2's and P12's final netlists, three corners
+     - -39.1 (SS)
+     -
+     - -14.3 (FF)
+     -
+     -
+     -
+     - b7bbe26
+     - ``p12_top_scan_gates.rst``

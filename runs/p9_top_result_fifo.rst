@@ -80,7 +80,7 @@ The final stage wrote the database, netlist and parasitics. Its GDS merge stoppe
     hold violating endpoints                     58
     max slew violations                         138
 
-The routed picture (``runs/mezdra_das_route.png``, ``make image-mezdra_das`` with ``IMAGE_SOURCE=6_final``) shows the north pins' nets running along the margin above the partitions to the channels at x = 131 and 381 um, and down those channels to the spine. The top's configuration changed after its synthesis (the GDS line only), and its stamps were written again by hand instead of rebuilding it.
+The routed picture (``runs/mezdra_das_route.png``, ``make image-mezdra_das`` with ``IMAGE_SOURCE=6_final``; run P12's picture has replaced it since) shows the north pins' nets running along the margin above the partitions to the channels at x = 131 and 381 um, and down those channels to the spine. The top's configuration changed after its synthesis (the GDS line only), and its stamps were written again by hand instead of rebuilding it.
 
 First sign-off checks of the top (run F5)
 -----------------------------------------
