@@ -206,4 +206,6 @@ Misses that detailed routing leaves are repaired by the scripted stage ``5_3_eco
 
 The flow can set ``SCAN_EN_FREE=1`` to leave ``scan_en`` without case analysis. OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so a shift-mode session in the flow leaves every gated register untimed and hold repair misses the chains. With ``scan_en`` free, repair sees the shift paths and the functional paths together. Sign-off never sets this variable.
 
+The top's clock-tree stage also sets 38 ps of hold uncertainty (the SDC's 8 ps and a margin of 30 ps) on the partitions' clock pins before its hold repair, and writes it into ``4_cts.sdc`` for the global route's repair. The partitions' timing views showed hold at their inputs 29 to 31 ps better than flat timing (run X1), and the spine's paths into the partitions keep 190 ps of setup slack or more. It lives in ``flow/tcl/cts.tcl``, not in the SDC, so sign-off does not see it.
+
 In OpenSTA's ``check_setup`` the first stages of the two reset synchronizers appear as unconstrained endpoints and the two reset pins as inputs without an input delay. Their only paths start at an asynchronous pin and are bounded by ``set_max_delay``, and ``check_setup`` counts only paths from a clock.
