@@ -600,3 +600,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - b7bbe26
      - ``p12_top_scan_gates.rst``
+   * - F9
+     - das_head
+     - whole sign-off run of C2's final database at the top's current RTL: SIGNOFF PASS
+     - +5.76
+     -
+     - +10.1 (FF)
+     -
+     - 0
+     -
+     - 4dd3ac2, C2's database
+     - ``p12_top_scan_gates.rst``

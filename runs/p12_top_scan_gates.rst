@@ -70,7 +70,53 @@ Flow figures at SS (setup) and FF (hold), in ps; the flow's hold is taken with `
 
 After the detailed route the worst setup path ran from ``u_core_ctrl/cfg_enable`` through a hold buffer and a chain of ten slew and wire buffers to the enables of ``u_sample_in``'s cloned clock gates (-117.9 ps); in P9 sign-off gave the same enables +59.5 ps. The ECO's swaps took it and the rest to -11.3 ps. The worst hold, -29.9 ps, is a scan link into ``u_core_ctrl/cfg_base[52]``, one that the global route's hold repair left when it reached its cap of 0.5% more cells. Why this link got worse against P9 was not analysed.
 
+Sign-off run F8
+---------------
+
+``signoff run signoff/mezdra_das.toml --record -j 6 --only`` every check but ``drc`` and ``mutants``, at commit 4dd3ac2 on P12's final database, took about 25 minutes. DRC of the top takes 2 h 30 min (run F6) and was left for later; the mutants at this RTL ran in the CI dry run of b7bbe26 (28 of 30 and 20 of 20). The verdict::
+
+  SIGNOFF FAIL mezdra_das (not signed off): 9 passed; failed: gatesim, equiv, structure, crossings, grid,
+  power, lvs, corners, parasitics, sdc, constrained, exceptions, record; open: rtl, ir, slack, clocks,
+  electrical, levels; not applicable: antenna; not run: mutants, frozen, drc, rebuilt, faults
+
+Every failed check failed only on its stale pending row; structure and crossings now pass every item. The open ones:
+
+* slack: setup/func/SS -4.0 ps on 2 of 30,003 endpoints (``u_core_ctrl/cfg_enable`` to the enables of ``u_sample_in/_4184__clone2`` and ``clone3``); hold/func/FF and hold/shift/FF -14.3 ps on 3 endpoints, scan links into ``u_core_ctrl/cfg_base[52]``, ``[49]`` and ``[83]``. The scan feedthroughs, F6's worst, are gone. The partitions' inputs keep +25.1 ps of hold with the views (+14.2 ps in F6), the AXI inputs +10.4 ps.
+* electrical: 139 pins over the slew limit at SS, 82 at TT, 83 at FF; worst ``wire68634/A`` at 587.4 ps.
+* clocks: clock-pin slew at TT 67.8 ps at ``u_collect/read_pointer[1]``, 4 of 13,989 pins.
+* rtl: the same 7 cycle-0 differences at the merged last flag as in F6.
+* ir: 4.49% on VDD and 4.06% on VSS at ``u_head_3``, the same as F6b; the grid is P9's.
+* levels: ``build/signoff/das_head/report.json says PASS, but changed since: rtl/mezdra_das.sv``. The partition's bench is the top's, so its run must follow any change of the top's RTL. Run F9 repeated it at commit 4dd3ac2 (``signoff run signoff/das_head.toml --record -j 8``, 23 minutes): ``SIGNOFF PASS das_head: 27 passed``. The top's ``levels`` check, run alone afterwards, passes its item.
+
+Flat timing of P12 (run X2)
+---------------------------
+
+``make flat-timing`` on P12's and C2's final netlists, with the script of commit b7bbe26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - slow
+     - -39.1 ps, 259 endpoints: 257 at the port slices and the 2 enables that F8 finds
+     - +18.7 ps
+   * - typical
+     - +104.8 ps
+     - +14.7 ps
+   * - fast
+     - +144.4 ps
+     - -14.3 ps, 62 endpoints: the 3 scan links of F8, 52 edge registers of ``u_head_2`` and ``u_head_3`` down to -7.3 ps, 7 ``m_axis_tdata`` outputs down to -1.4 ps
+
+The partitions' edge registers improved from -16.7 ps on 82 endpoints (run X1) to -7.3 ps on 52 with the 30 ps margin; the views still show them about 30 ps better than flat.
+
+Own checks on P12
+-----------------
+
+Scan shift passes through the four chains (4,481, 4,481, 4,480 and 547 flops); SLVT is 3.4% of 74,905 cells; the block's idle power is 11.700 mW, 4.1% of its 285.121 mW load; 12.2% of the clock trunk wire lies below M6; the drop of both levels together is 5.32% on VDD and 5.41% on VSS (``make ir-total`` on F8 and the partition's drop of F4 and F7).
+
 What followed
 -------------
 
-FOLLOW
+P12 became the build's top, and ``runs/mezdra_das_route.png`` is now its routed picture (``image.tcl`` with ``IMAGE_SOURCE=6_final``), in place of P9's. What it leaves open is listed in ``signoff/pending`` and in the README: two setup and three hold endpoints for a scripted ECO, the slew misses, the clock-pin slew, the last flag in the RTL and the top's grid.
