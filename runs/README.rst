@@ -611,3 +611,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - 4dd3ac2, C2's database
      - ``p12_top_scan_gates.rst``
+   * - F8b
+     - mezdra_das
+     - sign-off DRC of P12's GDS: passes
+     -
+     -
+     -
+     -
+     - 0 (DRC on 312 windows)
+     -
+     - f78780d, P12's GDS
+     - ``p12_top_scan_gates.rst``
