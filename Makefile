@@ -57,6 +57,9 @@ INPUTS_mezdra_das_cts          = $(INPUTS_das_head_cts) $(HEAD_VIEW_FILES)
 INPUTS_mezdra_das_grt          = $(INPUTS_das_head_grt)
 INPUTS_mezdra_das_route        = $(INPUTS_das_head_route)
 INPUTS_mezdra_das_eco          = $(INPUTS_das_head_eco)
+INPUTS_mezdra_das_eco_route    = flow/tcl/eco_extract.tcl flow/tcl/eco_route.tcl flow/tcl/route_detail.tcl \
+                                 flow/tcl/eco_balance.tcl \
+                                 flow/tcl/cts_partitions.tcl flow/tcl/stage_reports.tcl scripts/clock_layers.tcl
 INPUTS_mezdra_das_clock_layers = $(INPUTS_das_head_clock_layers)
 INPUTS_mezdra_das_final        = $(INPUTS_das_head_final)
 
@@ -186,11 +189,28 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/reports/5_2_clock_laye
 		$(BUILD)/%/final.inputs
 	$(call stage,$*,flow/tcl/finish.tcl,6_final)
 
+# The top's routed ECO: repeaters, clock buffers and hold buffers, with an incremental route
+# (eco_route.tcl says why). Its trunk report is of the ECO's route, and its final stage reads it.
+$(TOP)/5_4_eco_route.odb: $(TOP)/5_3_eco.odb $(TOP)/eco_route.inputs
+	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_4_eco_extract)
+	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_4_eco_grt)
+	$(call stage,mezdra_das,flow/tcl/route_detail.tcl,5_4_eco_route) \
+		ROUTE_SOURCE=5_4_eco_grt ROUTE_RESULT=5_4_eco_route
+
+$(TOP)/reports/5_4_clock_layers.rpt: $(TOP)/5_4_eco_route.odb $(TOP)/clock_layers.inputs
+	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_4_clock_layers) \
+		ODB_FILE=$(TOP)/5_4_eco_route.odb CLOCK_LAYERS_STEP=report || true
+	cp $(TOP)/logs/5_4_clock_layers.log $@
+
+$(TOP)/6_final.odb: $(TOP)/5_4_eco_route.odb $(TOP)/reports/5_4_clock_layers.rpt $(TOP)/final.inputs
+	$(call stage,mezdra_das,flow/tcl/finish.tcl,6_final) FINISH_SOURCE=5_4_eco_route
+
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	$(call orfs,$*) do-gds
 
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_eco.odb
 .PRECIOUS: $(BUILD)/%/reports/5_2_clock_layers.rpt $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds
+.PRECIOUS: $(TOP)/5_4_eco_route.odb $(TOP)/reports/5_4_clock_layers.rpt
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head
@@ -233,8 +253,9 @@ reset-four-state:
 scan-shift-das_head scan-shift-mezdra_das: scan-shift-%:
 	SCAN_WORK=$(BUILD)/scan/$* bash scripts/scan_shift.sh $* $(BUILD)/$*/$(CHECK_STAGE).odb
 
-clock-trunk-layers-das_head clock-trunk-layers-mezdra_das: clock-trunk-layers-%: \
-		$(BUILD)/%/reports/5_2_clock_layers.rpt
+clock-trunk-layers-das_head: $(HEAD)/reports/5_2_clock_layers.rpt
+clock-trunk-layers-mezdra_das: $(TOP)/reports/5_4_clock_layers.rpt
+clock-trunk-layers-das_head clock-trunk-layers-mezdra_das:
 	@grep -h "^clock_layers: \(PASS\|FAIL\)" $< || { echo "clock_layers: no verdict in $<"; exit 1; }
 	@grep -q "^clock_layers: PASS" $<
 

@@ -23,14 +23,7 @@ set spef $::env(OBJECTS_DIR)/5_3_eco.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-foreach scene {slow fast} {
-  read_spef -corner $scene $spef
-}
+read_routed_timing $spef
 
 # func: scan_en at 0, as sign-off times it
 set scan_enable [get_ports -quiet scan_en]

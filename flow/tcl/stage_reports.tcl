@@ -1,5 +1,19 @@
 # Timing, design rule and clock reports of a stage, in func
 
+# Extracted parasitics at both corners and the constraints with the tree built
+# Port delays count from the mean clock arrival, so the parasitics are read before the SDC, and
+# the SDC's set_load is timed wrongly until the SPEF is read again, so it is read twice.
+proc read_routed_timing {spef} {
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
+}
+
 proc report_stage {stage} {
   set reports $::env(REPORTS_DIR)
 

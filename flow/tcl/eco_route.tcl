@@ -1,0 +1,691 @@
+# Routed ECO: buffers for slew, clock slew, setup and hold, with an incremental route
+# It reads the threshold-voltage ECO's database (5_3_eco.odb) and the SPEF and partition clock
+# balance that eco_extract.tcl wrote from it, and writes 5_4_eco_grt.odb with the global route.
+#
+# The top's sign-off after run P12 found misses that swaps can't mend (run F8):
+# - Setup: repair_timing on the extracted parasitics, by sizing and threshold voltage. A scan
+#   hold buffer that also feeds a functional path that misses
+#   setup gives that path back its driver's net, where the functional load has 20 ps of hold
+#   slack to spare over the buffer's delay.
+# - Hold: delay buffers at each endpoint under ECO_HOLD_TARGET_PS, scan_en free.
+# - Slew: the top routes signals only on M1 to M7, and M7 runs north-south, so a wire between
+#   two channels that lies east-west across a partition has to go round it through the spine.
+#   Repeaters placed by the straight line between them, in the channels, then leave up to 226 um
+#   of M2 and M3 between two repeaters (587 ps at SS). A net with one load and more than
+#   ECO_SEGMENT_UM of routed wire gets repeaters along its routed path, one every
+#   ECO_SEGMENT_UM, where the path runs through channel and spine rows. The drivers of other
+#   nets over the limit go up one size a round, on the extracted parasitics.
+# - Clock slew: the trunk to the partitions' clock pins drives 130 um from each buffer, and some
+#   of the register tree's nets are spread wide. The trunk gets a repeater half way along each
+#   of its two arms and a buffer beside each pair of partition clock pins; a register-tree net
+#   with a register clock pin over ECO_CLOCK_PIN_SLEW_PS, or any sink over the slew limit, gets
+#   a copy of its driver, which takes the half of the sinks that lies furthest from it.
+# - Balance: the partitions' clock then arrives at another time, so buffers next to the port
+#   buffer bring the registers' offset from it back to the routed database's (eco_balance.tcl).
+# Unchanged cells stay where they are (LOCKED through legalization). Every net whose pins
+# changed loses its wires, and the incremental global route routes them; route_detail.tcl then
+# routes them in detail.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_reports.tcl]
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set segment_um [setting ECO_SEGMENT_UM 50]
+set repeater_cell [setting ECO_REPEATER_CELL BUFx6f_ASAP7_75t_SL]
+set clock_cell [lindex $::env(CTS_BUF_LIST) 0]
+# slew limits at the slow corner: every pin, and register clock pins
+set slew_limit_ps [setting ECO_SLEW_LIMIT_PS 75]
+set clock_pin_slew_ps [setting ECO_CLOCK_PIN_SLEW_PS 50]
+set report [open $::env(REPORTS_DIR)/5_4_eco_route.rpt w]
+proc note {text} {
+  global report
+  puts $report $text
+  puts "eco_route: $text"
+}
+
+# Parasitics and constraints as in eco.tcl
+set spef $::env(OBJECTS_DIR)/5_4_eco_route_in.spef
+read_routed_timing $spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set scan_enable [get_ports -quiet scan_en]
+
+proc summary {label} {
+  global scan_enable
+  if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+  }
+  note [format "%s: setup WNS %s ps (slow), %d endpoints; hold WNS %s ps (slow) %s ps (fast), %d endpoints; %d slew violations" \
+    $label \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 1] \
+    [sta::endpoint_violation_count max] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 1] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 1] \
+    [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+  if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+  }
+}
+
+# Helpers on the database, and the partition clock balance's pins and target
+source [file join [file dirname [info script]] eco_balance.tcl]
+
+# Nets whose pins change lose their wires before the incremental route.
+set changed_nets {}
+proc mark_changed {net} {
+  global changed_nets
+  dict set changed_nets [$net getName] 1
+}
+set new_cells {}
+set eco_index 0
+# A buffer of master, input on in_net, output on a new net, at x y (database units)
+proc new_buffer {master_name in_net x y sig_type prefix} {
+  global block db eco_index new_cells
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_route: no cell $master_name"
+  }
+  incr eco_index
+  set name "eco_${prefix}_$eco_index"
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType $sig_type
+  [input_iterm $inst] connect $in_net
+  [output_iterm $inst] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend new_cells $inst
+  mark_changed $in_net
+  mark_changed $net
+  return $inst
+}
+proc destroy_changed_wires {} {
+  global block changed_nets
+  foreach net_name [dict keys $changed_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+proc move_load {iterm net} {
+  mark_changed [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  mark_changed $net
+}
+
+# Routed path of a net as points in the order of its wire paths, with the length along them
+proc route_points {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set points {}
+  set length 0
+  while {[$paths getNextPath $path]} {
+    set start [$path cget -point]
+    lappend points [list [$start getX] [$start getY] $length]
+    while {[$paths getNextShape $shape]} {
+      set end [$shape cget -point]
+      set length [expr {$length + abs([$end getX] - [$start getX]) + abs([$end getY] - [$start getY])}]
+      lappend points [list [$end getX] [$end getY] $length]
+      set start $end
+    }
+  }
+  return $points
+}
+# Point at a given length along the path, between the decoded points
+proc point_at {points at} {
+  set previous ""
+  foreach point $points {
+    lassign $point x y length
+    if {$length >= $at && $previous ne ""} {
+      lassign $previous px py plength
+      if {$length == $plength} {
+        return [list $x $y]
+      }
+      set f [expr {double($at - $plength) / ($length - $plength)}]
+      return [list [expr {$px + $f * ($x - $px)}] [expr {$py + $f * ($y - $py)}]]
+    }
+    set previous $point
+  }
+  return [lrange [lindex $points end] 0 1]
+}
+
+# Pins over the slew limit at the slow corner, from the design-rule report
+proc slew_violators {limit_ps} {
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit_ps} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+summary "before"
+
+# Cells as they stand: a cell that is new or has another master afterwards is legalized, and its
+# nets are routed again.
+proc snapshot {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+proc mark_changed_cells {cells} {
+  global block
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        mark_changed [$iterm getNet]
+      }
+    }
+  }
+  return $count
+}
+set cells_at_start [snapshot]
+
+proc path_reports {stage} {
+  global scan_enable
+  if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format end \
+    > $::env(REPORTS_DIR)/${stage}_setup_endpoints.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $::env(REPORTS_DIR)/${stage}_setup_paths.rpt
+  foreach scene {slow fast} {
+    report_checks -path_delay min -scenes $scene -group_path_count 40 -sort_by_slack -format end \
+      > $::env(REPORTS_DIR)/${stage}_hold_endpoints_$scene.rpt
+  }
+  report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $::env(REPORTS_DIR)/${stage}_hold_paths_fast.rpt
+  if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+  }
+}
+
+# Partition clock balance: the routed database's error, from eco_extract.tcl
+set baseline_file [open $::env(OBJECTS_DIR)/5_4_eco_balance.txt]
+set baseline_error [string trim [read $baseline_file]]
+close $baseline_file
+if {![string is double -strict $baseline_error]} {
+  error "eco_route: no balance error in 5_4_eco_balance.txt"
+}
+note [format "partition clock balance of the routed database on placement parasitics: error %.1f ps" $baseline_error]
+
+remove_fillers
+# Incremental global route: the router takes the routes in the database as they are, and routes
+# again the nets that change after it starts. Every change to the netlist comes after it starts:
+# ahead of it, the router's callback on a resized cell crashes (signal 11 in addDirtyNet, run E4).
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# trunk nets on the level's clock layers, as in route_global.tcl
+source $::env(PROJECT_ROOT)/scripts/clock_layers.tcl
+global_route -start_incremental
+# Setup repair on the extracted parasitics, in func, by sizing and threshold voltage alone: the
+# resizer's buffer moves build trees from the global route, whose routes from the database's
+# guides miss pins of nets that the router's repair added after them (RSZ-0074, and signal 11 in
+# getPinGridPositions, runs E1 to E3).
+if {[llength $scan_enable]} {
+  set_case_analysis 0 $scan_enable
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -max_passes 100 -verbose
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+}
+summary "after setup repair"
+
+# Hold: each endpoint under ECO_HOLD_TARGET_PS, with scan_en free as in the flow's repairs, gets
+# a chain of delay buffers at its pin, as many as the target needs at the fast corner's delay
+# of one, where its setup slack at the slow corner leaves room for them.
+set hold_cell [setting ECO_HOLD_CELL BUFx2_ASAP7_75t_R]
+set hold_target [setting ECO_HOLD_TARGET_PS 5]
+set hold_step_fast 10.0
+set hold_step_slow 25.0
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_target -sort_by_slack] {
+  lappend hold_ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+set hold_buffers 0
+foreach end $hold_ends {
+  lassign $end pin_name slack
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  set count [expr {int(ceil(($hold_target - $slack) / $hold_step_fast))}]
+  while {$count > 0 && [string is double -strict $setup_slack] && $setup_slack - $count * $hold_step_slow < 10.0} {
+    incr count -1
+  }
+  if {$count <= 0} {
+    note [format "hold %s: %.1f ps, no room at setup (%s ps)" $pin_name $slack $setup_slack]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [iterm_xy $iterm] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [new_buffer $hold_cell [$iterm getNet] $x $y SIGNAL hold]
+    move_load $iterm [[output_iterm $buffer] getNet]
+    incr hold_buffers
+  }
+  note [format "hold %s: %.1f ps, %d buffers (setup slack %s ps)" $pin_name $slack $count $setup_slack]
+}
+note "hold: [llength $hold_ends] endpoints under $hold_target ps, $hold_buffers buffers"
+
+
+# Analysis on the extracted parasitics, ahead of the structural changes
+# Pins over the slew limit, and the register-tree nets to split
+set slew_pins [slew_violators $slew_limit_ps]
+# The partitions' clock trunk and the port's buffers are mended apart below.
+proc excluded_clock_net {net} {
+  foreach pattern {partition_clock_* clock_port_net_* clock_balance_net_*} {
+    if {[string match $pattern [$net getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $clock_pin_slew_ps} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && ![excluded_clock_net $net]} {
+      dict set clock_nets [$net getName] "register clock pin at [format %.1f $slew] ps"
+    }
+  }
+}
+foreach pin $slew_pins {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![excluded_clock_net $net]} {
+    dict set clock_nets [$net getName] "sink at [format %.1f [get_property $pin slew_max]] ps"
+  }
+}
+
+# 1. Setup: hold buffers that delay a functional path
+# For each endpoint that misses setup at the slow corner, a hold buffer on its worst path gives
+# up the path's next pin if that pin has 20 ps of hold slack at the fast corner to spare over
+# the buffer's own delay.
+if {[llength $scan_enable]} {
+  set_case_analysis 0 $scan_enable
+}
+set bypassed 0
+set bypasses {}
+# The paths' pins are taken first, since a hold query invalidates the setup paths found.
+set path_pins {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] {
+  lappend path_pins [lmap point [get_property $path_end points] {get_property $point pin}]
+}
+set seen {}
+foreach pins $path_pins {
+  for {set k 0} {$k < [llength $pins] - 2} {incr k} {
+    set pin [lindex $pins $k]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell] || ![string match hold* [get_name $cell]] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    # pin: the hold buffer's input; the path goes on from its output to the next pin
+    set next_pin [lindex $pins [expr {$k + 2}]]
+    if {[dict exists $seen [get_full_name $next_pin]]} {
+      continue
+    }
+    dict set seen [get_full_name $next_pin] 1
+    set hold_slack [get_property $next_pin slack_min]
+    set buffer_delay [expr {[get_property [lindex $pins [expr {$k + 1}]] arrival_min_rise] \
+      - [get_property $pin arrival_min_rise]}]
+    if {![string is double -strict $hold_slack] || $hold_slack - $buffer_delay < 20.0} {
+      note [format "%s: kept on the path to %s (hold slack %s ps)" [get_name $cell] \
+        [get_full_name $next_pin] $hold_slack]
+      continue
+    }
+    set hold_inst [sta::sta_to_db_inst $cell]
+    set next_iterm [sta::sta_to_db_pin $next_pin]
+    set source_net [[input_iterm $hold_inst] getNet]
+    lappend bypasses $next_iterm $source_net
+    incr bypassed
+    note [format "%s: %s moved to its input net %s (hold slack %.1f ps, buffer %.1f ps)" \
+      [get_name $cell] [get_full_name $next_pin] [$source_net getName] $hold_slack $buffer_delay]
+  }
+}
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+}
+foreach {iterm net} $bypasses {
+  move_load $iterm $net
+}
+note "hold buffers bypassed for setup: $bypassed"
+
+# 2. Data nets over the slew limit
+set long_nets {}
+set other_nets {}
+foreach pin $slew_pins {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set points [route_points $net]
+  set length_um [expr {[llength $points] ? [lindex $points end 2] / double($units) : 0}]
+  if {[llength [load_iterms $net]] == 1 && $length_um > $segment_um} {
+    dict set long_nets [$net getName] $length_um
+  } else {
+    dict set other_nets [$net getName] 1
+  }
+}
+set repeaters 0
+dict for {net_name length_um} $long_nets {
+  set net [$block findNet $net_name]
+  set points [route_points $net]
+  set total [lindex $points end 2]
+  set segments [expr {int(ceil($length_um / $segment_um))}]
+  set load [lindex [load_iterms $net] 0]
+  # repeaters from the load back to the driver, each on the path at an equal share of the wire
+  set current $net
+  set chain {}
+  for {set k 1} {$k < $segments} {incr k} {
+    lappend chain [point_at $points [expr {$total * $k / double($segments)}]]
+  }
+  set input_net $net
+  foreach location $chain {
+    set repeater [new_buffer $repeater_cell $input_net {*}$location SIGNAL route]
+    set input_net [[output_iterm $repeater] getNet]
+    incr repeaters
+  }
+  move_load $load $input_net
+  note [format "%s: %.1f um routed, %d repeaters along it" $net_name $length_um [expr {$segments - 1}]]
+}
+note "long nets over the slew limit: [dict size $long_nets], $repeaters repeaters"
+
+# 3. Clock nets
+# The partitions' clock trunk: a repeater half way along each arm of the trunk net, and a buffer
+# beside each pair of partition clock pins that share a column.
+# the partitions' clock pins, as eco_balance.tcl found them before any change
+set branch_nets {}
+foreach iterm $partition_pins {
+  dict set branch_nets [[$iterm getNet] getName] 1
+}
+set trunk_nets {}
+foreach branch_name [dict keys $branch_nets] {
+  set branch [$block findNet $branch_name]
+  set branch_driver [[driver_iterm $branch] getInst]
+  dict set trunk_nets [[[input_iterm $branch_driver] getNet] getName] 1
+  # pins by column
+  set columns {}
+  foreach iterm [load_iterms $branch] {
+    lassign [iterm_xy $iterm] x y
+    set column ""
+    foreach existing [dict keys $columns] {
+      if {abs($existing - $x) < 10 * $units} {
+        set column $existing
+      }
+    }
+    if {$column eq ""} {
+      set column $x
+    }
+    dict lappend columns $column $iterm
+  }
+  dict for {column iterms} $columns {
+    set ys {}
+    foreach iterm $iterms {
+      lappend ys [lindex [iterm_xy $iterm] 1]
+    }
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set buffer [new_buffer $clock_cell $branch $column $y CLOCK pclk]
+    foreach iterm $iterms {
+      move_load $iterm [[output_iterm $buffer] getNet]
+    }
+    note [format "partition clock pins %s: buffer at (%.1f, %.1f) um" \
+      [join [lmap i $iterms {[$i getInst] getName}] ", "] \
+      [expr {$column / double($units)}] [expr {$y / double($units)}]]
+  }
+}
+foreach trunk_name [dict keys $trunk_nets] {
+  set trunk [$block findNet $trunk_name]
+  set driver [driver_iterm $trunk]
+  lassign [iterm_xy $driver] dx dy
+  foreach load [load_iterms $trunk] {
+    lassign [iterm_xy $load] lx ly
+    set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($units)}]
+    if {$distance < $segment_um} {
+      continue
+    }
+    set repeater [new_buffer $clock_cell $trunk [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}] CLOCK ptrunk]
+    move_load $load [[output_iterm $repeater] getNet]
+    note [format "partition clock trunk to %s: %.1f um, repeater half way" \
+      [[$load getInst] getName] $distance]
+  }
+}
+
+# Register-tree nets with a sink over a limit: a copy of the driver takes the far half
+proc split_clock_net {net reason} {
+  global block new_cells clock_split_nets
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    return
+  }
+  set driver_inst [$driver getInst]
+  if {[$driver_inst getMaster] eq "NULL" || ![string match BUF* [[$driver_inst getMaster] getName]]} {
+    return
+  }
+  lassign [iterm_xy $driver] dx dy
+  set members {}
+  foreach load [load_iterms $net] {
+    lassign [iterm_xy $load] x y
+    lappend members [list $load [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+  }
+  if {[llength $members] < 2} {
+    return
+  }
+  set members [lsort -integer -index 1 $members]
+  set far [lrange $members [expr {[llength $members] / 2}] end]
+  set x 0
+  set y 0
+  foreach member $far {
+    incr x [lindex $member 2]
+    incr y [lindex $member 3]
+  }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  set copy [new_buffer [[$driver_inst getMaster] getName] [[input_iterm $driver_inst] getNet] $x $y CLOCK csplit]
+  foreach member $far {
+    move_load [lindex $member 0] [[output_iterm $copy] getNet]
+  }
+  dict set clock_split_nets [$net getName] 1
+  note [format "%s (%s): %d of %d sinks to a copy of %s" [$net getName] $reason \
+    [llength $far] [llength $members] [$driver_inst getName]]
+}
+set clock_split_nets {}
+dict for {net_name reason} $clock_nets {
+  split_clock_net [$block findNet $net_name] $reason
+}
+note "register-tree nets split: [dict size $clock_split_nets]"
+
+# 4. Other data nets over the limit: the driver one size up, round by round
+# Sizing keeps each net's wire, so the extracted parasitics stay valid for it. repair_design
+# builds its trees from the global route and stops on the same nets as the resizer above
+# (RSZ-0074, run E5). Registers, clock gates and clock cells keep their size.
+set size_ladders {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match *x1p*_ASAP7* $name] || [string match *xp*_ASAP7* $name]} {
+      continue
+    }
+    if {[regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_(R|L|SL))$} $name -> base strength f suffix]} {
+      dict lappend size_ladders "$base$suffix" [list $strength $name]
+    }
+  }
+}
+proc bigger_master {name} {
+  global size_ladders db
+  if {![regexp {^(.+)x(\d+)(f?)(_ASAP7_75t_(R|L|SL))$} $name -> base strength f suffix]} {
+    return ""
+  }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $base] || ![dict exists $size_ladders "$base$suffix"]} {
+    return ""
+  }
+  set best ""
+  foreach entry [lsort -integer -index 0 [dict get $size_ladders "$base$suffix"]] {
+    if {[lindex $entry 0] > $strength} {
+      return [$db findMaster [lindex $entry 1]]
+    }
+  }
+  return ""
+}
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach pin [slew_violators $slew_limit_ps] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]
+        || [dict exists $long_nets [$net getName]] || [dict exists $changed_nets [$net getName]]} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver ne ""} {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [bigger_master [[$inst getMaster] getName]]
+    if {$master ne "" && $master ne "NULL"} {
+      $inst swapMaster $master
+      incr count
+    }
+  }
+  incr upsized $count
+  note "slew round $round: [dict size $drivers] drivers, $count one size up"
+  if {$count == 0} {
+    break
+  }
+}
+note "drivers sized up for slew: $upsized"
+
+# Legalization of the new and resized cells alone
+proc legalize {cells} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+note "cells new or resized: [mark_changed_cells $cells_at_start]"
+legalize $cells_at_start
+
+# Wires off every changed net, and of every net without a route
+destroy_changed_wires
+global_route -end_incremental
+estimate_parasitics -placement
+summary "after the changes, placement parasitics"
+path_reports 5_4_eco_round1
+note [format "partition clock balance on placement parasitics, after: error %.1f ps against %.1f ps before" \
+  [balance_error] $baseline_error]
+
+# Balance: a buffer at a time in front of the early side, next to the port buffer, until the
+# error is back within half a buffer's delay of the routed database's.
+set cells_before_balance [snapshot]
+set changed_nets {}
+set trunk_head $head_inst
+set step_ps 0.0
+set balance_buffers 0
+global_route -start_incremental
+for {set added 0} {$added < 6} {incr added} {
+  set error [expr {[balance_error] - $baseline_error}]
+  if {$added == 1} {
+    set step_ps [expr {abs($error - $first_error)}]
+  }
+  if {$added == 0} {
+    set first_error $error
+    if {abs($error) < 12.0} {
+      break
+    }
+  } elseif {abs($error) < $step_ps / 2 || ($error < 0) != ($first_error < 0)} {
+    break
+  }
+  lassign [iterm_xy [output_iterm $port_buffer]] px py
+  set side [expr {$error < 0 ? "registers" : "partitions"}]
+  set buffer [new_buffer $clock_cell $root_net $px $py CLOCK cbal]
+  foreach load [load_iterms $root_net] {
+    set inst [$load getInst]
+    if {$inst eq $buffer} {
+      continue
+    }
+    set is_trunk [expr {$inst eq $trunk_head}]
+    if {($side eq "registers" && !$is_trunk) || ($side eq "partitions" && $is_trunk)} {
+      move_load $load [[output_iterm $buffer] getNet]
+    }
+  }
+  if {$side eq "partitions"} {
+    set trunk_head $buffer
+  }
+  incr balance_buffers
+  note [format "balance: error %.1f ps from the routed database's, a buffer in front of the %s" $error $side]
+}
+note [format "partition clock balance after: error %.1f ps from the routed database's" \
+  [expr {[balance_error] - $baseline_error}]]
+if {$balance_buffers} {
+  legalize $cells_before_balance
+  destroy_changed_wires
+}
+global_route -end_incremental
+estimate_parasitics -placement
+summary "balanced, placement parasitics"
+path_reports 5_4_eco_round2
+
+close $report
+write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
