@@ -11,13 +11,14 @@
 # - Slew: the top routes signals only on M1 to M7, and M7 runs north-south, so a wire between
 #   two channels that lies east-west across a partition has to go round it through the spine.
 #   Repeaters placed by the straight line between them, in the channels, then leave up to 226 um
-#   of M2 and M3 between two repeaters (587 ps at SS). A net with one load and more than
-#   ECO_SEGMENT_UM of routed wire gets repeaters along its routed path, one every
-#   ECO_SEGMENT_UM, where the path runs through channel and spine rows. The drivers of other
-#   nets over the limit go up one size a round, on the extracted parasitics.
+#   of M2 and M3 between two repeaters (587 ps at SS). With ECO_ROUTE_REPEATERS=1, a net with one
+#   load and more than ECO_SEGMENT_UM of routed wire gets repeaters along its routed path, one
+#   every ECO_SEGMENT_UM; that is off since run E6 (see below). The drivers of nets over the
+#   limit go up one size a round, on the extracted parasitics.
 # - Clock slew: the trunk to the partitions' clock pins drives 130 um from each buffer, and some
-#   of the register tree's nets are spread wide. The trunk gets a repeater half way along each
-#   of its two arms and a buffer beside each pair of partition clock pins; a register-tree net
+#   of the register tree's nets are spread wide. With ECO_PARTITION_CLOCK=1 the trunk gets a
+#   repeater half way along each of its two arms and a buffer beside each pair of partition
+#   clock pins; that is off since run E6 (see below). A register-tree net
 #   with a register clock pin over ECO_CLOCK_PIN_SLEW_PS, or any sink over the slew limit, gets
 #   a copy of its driver, which takes the half of the sinks that lies furthest from it.
 # - Balance: the partitions' clock then arrives at another time, so buffers next to the port
@@ -41,6 +42,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set segment_um [setting ECO_SEGMENT_UM 50]
+# Repeaters along routed paths and the partitions' clock buffers are off unless set to 1. In run
+# E6 the repeaters' points, taken in the order of the wire's paths, did not follow the path from
+# driver to load, and legalization moved some of them beside one another: the detoured nets kept
+# slews of up to 410 ps, and scan_out[2] missed setup by 223.8 ps. The partitions' clock buffers
+# brought their clock pins within 2 ps of one another at FF, from 46 ps apart, so that u_head_0
+# to u_head_3 were clocked 23 to 40 ps earlier there; the balance on placement parasitics, which
+# takes means, did not see it, and 798 endpoints missed hold, most of them the spine's registers
+# that take those partitions' outputs.
+set route_repeaters [setting ECO_ROUTE_REPEATERS 0]
+set partition_clock_buffers [setting ECO_PARTITION_CLOCK 0]
 set repeater_cell [setting ECO_REPEATER_CELL BUFx6f_ASAP7_75t_SL]
 set clock_cell [lindex $::env(CTS_BUF_LIST) 0]
 # slew limits at the slow corner: every pin, and register clock pins
@@ -408,7 +419,7 @@ foreach pin $slew_pins {
   }
   set points [route_points $net]
   set length_um [expr {[llength $points] ? [lindex $points end 2] / double($units) : 0}]
-  if {[llength [load_iterms $net]] == 1 && $length_um > $segment_um} {
+  if {$route_repeaters && [llength [load_iterms $net]] == 1 && $length_um > $segment_um} {
     dict set long_nets [$net getName] $length_um
   } else {
     dict set other_nets [$net getName] 1
@@ -441,60 +452,62 @@ note "long nets over the slew limit: [dict size $long_nets], $repeaters repeater
 # 3. Clock nets
 # The partitions' clock trunk: a repeater half way along each arm of the trunk net, and a buffer
 # beside each pair of partition clock pins that share a column.
-# the partitions' clock pins, as eco_balance.tcl found them before any change
-set branch_nets {}
-foreach iterm $partition_pins {
-  dict set branch_nets [[$iterm getNet] getName] 1
-}
-set trunk_nets {}
-foreach branch_name [dict keys $branch_nets] {
-  set branch [$block findNet $branch_name]
-  set branch_driver [[driver_iterm $branch] getInst]
-  dict set trunk_nets [[[input_iterm $branch_driver] getNet] getName] 1
-  # pins by column
-  set columns {}
-  foreach iterm [load_iterms $branch] {
-    lassign [iterm_xy $iterm] x y
-    set column ""
-    foreach existing [dict keys $columns] {
-      if {abs($existing - $x) < 10 * $units} {
-        set column $existing
+if {$partition_clock_buffers} {
+  # the partitions' clock pins, as eco_balance.tcl found them before any change
+  set branch_nets {}
+  foreach iterm $partition_pins {
+    dict set branch_nets [[$iterm getNet] getName] 1
+  }
+  set trunk_nets {}
+  foreach branch_name [dict keys $branch_nets] {
+    set branch [$block findNet $branch_name]
+    set branch_driver [[driver_iterm $branch] getInst]
+    dict set trunk_nets [[[input_iterm $branch_driver] getNet] getName] 1
+    # pins by column
+    set columns {}
+    foreach iterm [load_iterms $branch] {
+      lassign [iterm_xy $iterm] x y
+      set column ""
+      foreach existing [dict keys $columns] {
+        if {abs($existing - $x) < 10 * $units} {
+          set column $existing
+        }
       }
+      if {$column eq ""} {
+        set column $x
+      }
+      dict lappend columns $column $iterm
     }
-    if {$column eq ""} {
-      set column $x
+    dict for {column iterms} $columns {
+      set ys {}
+      foreach iterm $iterms {
+        lappend ys [lindex [iterm_xy $iterm] 1]
+      }
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set buffer [new_buffer $clock_cell $branch $column $y CLOCK pclk]
+      foreach iterm $iterms {
+        move_load $iterm [[output_iterm $buffer] getNet]
+      }
+      note [format "partition clock pins %s: buffer at (%.1f, %.1f) um" \
+        [join [lmap i $iterms {[$i getInst] getName}] ", "] \
+        [expr {$column / double($units)}] [expr {$y / double($units)}]]
     }
-    dict lappend columns $column $iterm
   }
-  dict for {column iterms} $columns {
-    set ys {}
-    foreach iterm $iterms {
-      lappend ys [lindex [iterm_xy $iterm] 1]
+  foreach trunk_name [dict keys $trunk_nets] {
+    set trunk [$block findNet $trunk_name]
+    set driver [driver_iterm $trunk]
+    lassign [iterm_xy $driver] dx dy
+    foreach load [load_iterms $trunk] {
+      lassign [iterm_xy $load] lx ly
+      set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($units)}]
+      if {$distance < $segment_um} {
+        continue
+      }
+      set repeater [new_buffer $clock_cell $trunk [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}] CLOCK ptrunk]
+      move_load $load [[output_iterm $repeater] getNet]
+      note [format "partition clock trunk to %s: %.1f um, repeater half way" \
+        [[$load getInst] getName] $distance]
     }
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set buffer [new_buffer $clock_cell $branch $column $y CLOCK pclk]
-    foreach iterm $iterms {
-      move_load $iterm [[output_iterm $buffer] getNet]
-    }
-    note [format "partition clock pins %s: buffer at (%.1f, %.1f) um" \
-      [join [lmap i $iterms {[$i getInst] getName}] ", "] \
-      [expr {$column / double($units)}] [expr {$y / double($units)}]]
-  }
-}
-foreach trunk_name [dict keys $trunk_nets] {
-  set trunk [$block findNet $trunk_name]
-  set driver [driver_iterm $trunk]
-  lassign [iterm_xy $driver] dx dy
-  foreach load [load_iterms $trunk] {
-    lassign [iterm_xy $load] lx ly
-    set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($units)}]
-    if {$distance < $segment_um} {
-      continue
-    }
-    set repeater [new_buffer $clock_cell $trunk [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}] CLOCK ptrunk]
-    move_load $load [[output_iterm $repeater] getNet]
-    note [format "partition clock trunk to %s: %.1f um, repeater half way" \
-      [[$load getInst] getName] $distance]
   }
 }
 
