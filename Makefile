@@ -189,28 +189,26 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/reports/5_2_clock_laye
 		$(BUILD)/%/final.inputs
 	$(call stage,$*,flow/tcl/finish.tcl,6_final)
 
-# The top's routed ECO: repeaters, clock buffers and hold buffers, with an incremental route
-# (eco_route.tcl says why). Its trunk report is of the ECO's route, and its final stage reads it.
+# The top's routed ECO: sizing, hold buffers and clock-net splits, with an incremental route
+# (eco_route.tcl says why). Its run E6 left the top's sign-off timing worse than P12's
+# (runs/e6_e7_top_routed_eco.rst), so it is a target of its own, and the top's final stage still
+# reads 5_3_eco.
+.PHONY: eco-route-mezdra_das
+eco-route-mezdra_das: $(TOP)/5_4_eco_route.odb
+
 $(TOP)/5_4_eco_route.odb: $(TOP)/5_3_eco.odb $(TOP)/eco_route.inputs
 	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_4_eco_extract)
 	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_4_eco_grt)
 	$(call stage,mezdra_das,flow/tcl/route_detail.tcl,5_4_eco_route) \
 		ROUTE_SOURCE=5_4_eco_grt ROUTE_RESULT=5_4_eco_route
 
-$(TOP)/reports/5_4_clock_layers.rpt: $(TOP)/5_4_eco_route.odb $(TOP)/clock_layers.inputs
-	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_4_clock_layers) \
-		ODB_FILE=$(TOP)/5_4_eco_route.odb CLOCK_LAYERS_STEP=report || true
-	cp $(TOP)/logs/5_4_clock_layers.log $@
-
-$(TOP)/6_final.odb: $(TOP)/5_4_eco_route.odb $(TOP)/reports/5_4_clock_layers.rpt $(TOP)/final.inputs
-	$(call stage,mezdra_das,flow/tcl/finish.tcl,6_final) FINISH_SOURCE=5_4_eco_route
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	$(call orfs,$*) do-gds
 
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_eco.odb
 .PRECIOUS: $(BUILD)/%/reports/5_2_clock_layers.rpt $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds
-.PRECIOUS: $(TOP)/5_4_eco_route.odb $(TOP)/reports/5_4_clock_layers.rpt
+.PRECIOUS: $(TOP)/5_4_eco_route.odb
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head
@@ -253,9 +251,8 @@ reset-four-state:
 scan-shift-das_head scan-shift-mezdra_das: scan-shift-%:
 	SCAN_WORK=$(BUILD)/scan/$* bash scripts/scan_shift.sh $* $(BUILD)/$*/$(CHECK_STAGE).odb
 
-clock-trunk-layers-das_head: $(HEAD)/reports/5_2_clock_layers.rpt
-clock-trunk-layers-mezdra_das: $(TOP)/reports/5_4_clock_layers.rpt
-clock-trunk-layers-das_head clock-trunk-layers-mezdra_das:
+clock-trunk-layers-das_head clock-trunk-layers-mezdra_das: clock-trunk-layers-%: \
+		$(BUILD)/%/reports/5_2_clock_layers.rpt
 	@grep -h "^clock_layers: \(PASS\|FAIL\)" $< || { echo "clock_layers: no verdict in $<"; exit 1; }
 	@grep -q "^clock_layers: PASS" $<
 

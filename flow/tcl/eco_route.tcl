@@ -266,7 +266,7 @@ global_route -start_incremental
 # Setup repair on the extracted parasitics, in func, by sizing and threshold voltage alone: the
 # resizer's buffer moves build trees from the global route, whose routes from the database's
 # guides miss pins of nets that the router's repair added after them (RSZ-0074, and signal 11 in
-# getPinGridPositions, runs E1 to E3).
+# getPinGridPositions, runs E2 and E3).
 if {[llength $scan_enable]} {
   set_case_analysis 0 $scan_enable
 }

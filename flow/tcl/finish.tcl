@@ -3,12 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] stage_reports.tcl]
-# The top's final stage reads its routed ECO (FINISH_SOURCE), the partition's the swaps.
-set source 5_3_eco
-if {[info exists ::env(FINISH_SOURCE)]} {
-  set source $::env(FINISH_SOURCE)
-}
-read_db $::env(RESULTS_DIR)/$source.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 
 # Supplies
 global_connect
