@@ -622,3 +622,36 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - f78780d, P12's GDS
      - ``p12_top_scan_gates.rst``
+   * - E6
+     - mezdra_das
+     - routed ECO on P12's database (sizing, hold buffers, repeaters along routed paths, partition clock buffers, clock-net splits), detailed route and final database; not adopted
+     - -223.8
+     - -402.5
+     - -16.8 (slow), -20.7 (fast), 798 endpoints
+     - 0
+     - 0
+     - 122,083 with the partition abstracts
+     - 188fcbe, P12's database
+     - ``e6_e7_top_routed_eco.rst``
+   * - F10
+     - mezdra_das
+     - sign-off run of E6's final database, all but bench, coverage, mutants, rtl, levels, record and DRC: SIGNOFF FAIL
+     - -224.6
+     -
+     - -15.4 (FF)
+     -
+     - not run
+     -
+     - 188fcbe, E6's database
+     - ``e6_e7_top_routed_eco.rst``
+   * - E7
+     - mezdra_das
+     - routed ECO on P12's database with the repeaters and the partitions' clock buffers off; detailed route stopped (DRT-1231)
+     - -28.7 (placement parasitics, before the route)
+     -
+     - -15.8 (fast, placement parasitics)
+     -
+     - stopped
+     -
+     - 5df5b1e, P12's database
+     - ``e6_e7_top_routed_eco.rst``
