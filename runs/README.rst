@@ -655,3 +655,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - 5df5b1e, P12's database
      - ``e6_e7_top_routed_eco.rst``
+   * - E7b
+     - mezdra_das
+     - E7's global route with the stopped net's wires destroyed, detailed route: 0 violations; not taken further
+     - -21.8
+     - -181.7
+     - -17.3 (slow), -21.0 (fast), 55 endpoints
+     - 0
+     - 0
+     - 122,066 with the partition abstracts
+     - 5df5b1e, E7's global route
+     - ``e6_e7_top_routed_eco.rst``

@@ -49,7 +49,13 @@ Run E7 (commit 5df5b1e, repeaters and partition clock buffers off)
 
 The same setup repair (+0.8 ps on the extracted parasitics) and the same 252 hold buffers; no repeaters and no change to the partitions' clock; 9 register-tree nets split; 196 drivers one size up in three rounds (110, 47 and 39; 46 drivers still over the limit after the third). On placement parasitics, before the detailed route: setup -28.7 ps on 44 endpoints (P12's database: -15.3 ps on 46), hold -15.8 ps at FF on 18 endpoints, 40 slew violations (41), and the partitions' clock balance within 0.6 ps of the routed database's.
 
-The detailed route stopped 45 minutes in, at the start of its third pass, with ``DRT-1231: Pin u_stream_slice.out_data[386]$_DFFE_PP_/SI does not have access point``. Destroying that net's wires and routing again is the remedy known for this stop. A second try from E7's global route, with that one net's wires destroyed by a throwaway script (not committed), was still in its detailed route when this record was written: 2,273 violations after its first pass. E7 has no routed database and no sign-off figures on record.
+The detailed route stopped 45 minutes in, at the start of its third pass, with ``DRT-1231: Pin u_stream_slice.out_data[386]$_DFFE_PP_/SI does not have access point``. Destroying that net's wires and routing again is the remedy known for this stop. A second try, E7b, started from E7's global route with that one net's wires destroyed by a throwaway script (not committed). It routed in 38 minutes with 0 violations and 0 antenna violations (``route_detail.tcl`` with ``ROUTE_SOURCE=5_4_eco_grt2``). Its flow figures on extracted parasitics are below, beside P12's final figures from the same reports:
+
+* setup at SS: -21.8 ps on 16 endpoints, against -11.3 ps on 6. The worst are again the enables of ``u_sample_in``'s cloned clock gates, then ``u_addr_gen``'s.
+* hold at FF: -21.0 ps on 55 endpoints, against -29.9 ps on 59.
+* slew: 61 violations, against 139.
+
+E7b's setup is worse than P12's, so it was not taken further: no final stage and no sign-off run.
 
 Decision
 --------
