@@ -52,6 +52,8 @@ set segment_um [setting ECO_SEGMENT_UM 50]
 # that take those partitions' outputs.
 set route_repeaters [setting ECO_ROUTE_REPEATERS 0]
 set partition_clock_buffers [setting ECO_PARTITION_CLOCK 0]
+set partition_trunk [setting ECO_PARTITION_TRUNK 0]
+set trunk_split_um [setting ECO_TRUNK_SPLIT_UM 100]
 set repeater_cell [setting ECO_REPEATER_CELL BUFx6f_ASAP7_75t_SL]
 set clock_cell [lindex $::env(CTS_BUF_LIST) 0]
 # slew limits at the slow corner: every pin, and register clock pins
@@ -99,6 +101,7 @@ proc mark_changed {net} {
   dict set changed_nets [$net getName] 1
 }
 set new_cells {}
+set intended {}
 set eco_index 0
 # A buffer of master, input on in_net, output on a new net, at x y (database units)
 proc new_buffer {master_name in_net x y sig_type prefix} {
@@ -117,6 +120,7 @@ proc new_buffer {master_name in_net x y sig_type prefix} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   lappend new_cells $inst
+  dict set ::intended $name [list [expr {int($x)}] [expr {int($y)}]]
   mark_changed $in_net
   mark_changed $net
   return $inst
@@ -137,8 +141,12 @@ proc move_load {iterm net} {
   mark_changed $net
 }
 
-# Routed path of a net as points in the order of its wire paths, with the length along them
-proc route_points {net} {
+# Routed path of a net from its driver to one load, as points with the length along them
+# The wire's paths come in the order in which the router wrote them, which need not run from
+# the driver to the load (run E6: repeaters taken in that order doubled back). Every shape joins
+# two points; the path is the shortest way through that graph from the point nearest the driver
+# to the point nearest the load, whatever the layer.
+proc route_points {net {driver ""} {load ""}} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
@@ -147,19 +155,135 @@ proc route_points {net} {
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   $paths begin $wire
+  set edges {}
+  set segments {}
+  while {[$paths getNextPath $path]} {
+    set start [$path cget -point]
+    set from "[$start getX] [$start getY]"
+    if {![dict exists $edges $from]} {
+      dict set edges $from {}
+    }
+    while {[$paths getNextShape $shape]} {
+      set end [$shape cget -point]
+      set to "[$end getX] [$end getY]"
+      if {$to ne $from} {
+        set length [expr {abs([$end getX] - [$start getX]) + abs([$end getY] - [$start getY])}]
+        dict lappend edges $from [list $to $length]
+        dict lappend edges $to [list $from $length]
+        lappend segments [list [$start getX] [$start getY] [$end getX] [$end getY]]
+      } else {
+        dict set edges $to [expr {[dict exists $edges $to] ? [dict get $edges $to] : {}}]
+      }
+      set start $end
+      set from $to
+    }
+  }
+  if {![dict size $edges]} {
+    return {}
+  }
+  # A path that starts inside another's segment (a T junction) meets it at no shared point:
+  # the point joins that segment's two ends.
+  foreach node [dict keys $edges] {
+    lassign $node x y
+    foreach segment $segments {
+      lassign $segment x1 y1 x2 y2
+      if {($x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2))
+          || ($y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+        foreach end [list [list $x1 $y1] [list $x2 $y2]] {
+          lassign $end ex ey
+          set length [expr {abs($ex - $x) + abs($ey - $y)}]
+          dict lappend edges $node [list "$ex $ey" $length]
+          dict lappend edges "$ex $ey" [list $node $length]
+        }
+      }
+    }
+  }
+  if {$driver eq "" || $load eq ""} {
+    set ends [list [lindex [dict keys $edges] 0] [lindex [dict keys $edges] end]]
+  } else {
+    set ends {}
+    foreach iterm [list $driver $load] {
+      lassign [iterm_xy $iterm] px py
+      set best ""
+      foreach node [dict keys $edges] {
+        lassign $node x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $node
+          set best_distance $distance
+        }
+      }
+      lappend ends $best
+    }
+  }
+  lassign $ends source target
+  # Dijkstra over the wire's points (few hundred at most)
+  set distance [dict create $source 0]
+  set previous [dict create]
+  set open [list $source]
+  set done [dict create]
+  while {[llength $open]} {
+    set best_index 0
+    for {set k 1} {$k < [llength $open]} {incr k} {
+      if {[dict get $distance [lindex $open $k]] < [dict get $distance [lindex $open $best_index]]} {
+        set best_index $k
+      }
+    }
+    set node [lindex $open $best_index]
+    set open [lreplace $open $best_index $best_index]
+    if {[dict exists $done $node]} {
+      continue
+    }
+    dict set done $node 1
+    if {$node eq $target} {
+      break
+    }
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      set candidate [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $candidate < [dict get $distance $next]} {
+        dict set distance $next $candidate
+        dict set previous $next $node
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $distance $target]} {
+    return {}
+  }
+  set chain [list $target]
+  set node $target
+  while {[dict exists $previous $node]} {
+    set node [dict get $previous $node]
+    set chain [linsert $chain 0 $node]
+  }
   set points {}
+  foreach node $chain {
+    lassign $node x y
+    lappend points [list $x $y [dict get $distance $node]]
+  }
+  return $points
+}
+# Length of all of a net's routed wire
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
   set length 0
   while {[$paths getNextPath $path]} {
     set start [$path cget -point]
-    lappend points [list [$start getX] [$start getY] $length]
     while {[$paths getNextShape $shape]} {
       set end [$shape cget -point]
       set length [expr {$length + abs([$end getX] - [$start getX]) + abs([$end getY] - [$start getY])}]
-      lappend points [list [$end getX] [$end getY] $length]
       set start $end
     }
   }
-  return $points
+  return $length
 }
 # Point at a given length along the path, between the decoded points
 proc point_at {points at} {
@@ -284,11 +408,45 @@ set hold_cell [setting ECO_HOLD_CELL BUFx2_ASAP7_75t_R]
 set hold_target [setting ECO_HOLD_TARGET_PS 5]
 set hold_step_fast 10.0
 set hold_step_slow 25.0
-set hold_ends {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_target -sort_by_slack] {
-  lappend hold_ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+# The flow loads both corners in one session, with the slow corner's late derate and the fast
+# corner's early one on every path (derate.tcl). Sign-off times each corner alone, with its own
+# derates, and in P13b found 164 hold misses at the fast corner where the flow found 786 (run
+# F12): the fast corner's capture clock carried the ageing derate. The endpoints are therefore
+# chosen with each corner's own derates, one corner at a time, and the flow's derates are set
+# again afterwards.
+proc hold_endpoints {scene late_cell early_cell target} {
+  set_timing_derate -late -cell_delay $late_cell
+  set_timing_derate -early -cell_delay $early_cell
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  return $ends
 }
+set flow_late_cell $late_cell
+set flow_early_cell $early_cell
+set worst_hold {}
+foreach {scene late early} [list \
+    fast [expr {1 + $ocv}] [expr {(1 - $ocv) * (1 - $fast_early)}] \
+    slow [expr {(1 + $ocv) * (1 + $ageing)}] [expr {1 - $ocv}]] {
+  set ends [hold_endpoints $scene $late $early $hold_target]
+  note [format "hold at the %s corner with its own derates (late %.4f, early %.4f): %d endpoints under %s ps" \
+    $scene $late $early [llength $ends] $hold_target]
+  foreach end $ends {
+    lassign $end pin_name slack
+    if {![dict exists $worst_hold $pin_name] || $slack < [dict get $worst_hold $pin_name]} {
+      dict set worst_hold $pin_name $slack
+    }
+  }
+}
+set_timing_derate -late -cell_delay $flow_late_cell
+set_timing_derate -early -cell_delay $flow_early_cell
+set hold_ends {}
+dict for {pin_name slack} $worst_hold {
+  lappend hold_ends [list $pin_name $slack]
+}
+set hold_ends [lsort -real -index 1 $hold_ends]
 set hold_buffers 0
 foreach end $hold_ends {
   lassign $end pin_name slack
@@ -406,7 +564,14 @@ foreach {iterm net} $bypasses {
 note "hold buffers bypassed for setup: $bypassed"
 
 # 2. Data nets over the slew limit
+# In the spine the routes of P13b ran up to twice their nets' half perimeter (u_collect/net43106:
+# 55 um apart, 119 um routed, 154 ps at the slow corner), so the wire, not the driver, sets the
+# slew. A net with one load and more than ECO_SEGMENT_UM of routed wire gets repeaters on its
+# routed path from driver to load, one every ECO_SEGMENT_UM. A net with several loads and that
+# much wire gets a repeater at the centroid of the half of its loads furthest from the driver,
+# which then drives them. Other nets are mended by sizing in part 4.
 set long_nets {}
+set split_nets {}
 set other_nets {}
 foreach pin $slew_pins {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -414,13 +579,20 @@ foreach pin $slew_pins {
     continue
   }
   set driver [driver_iterm $net]
-  if {$driver eq ""} {
+  if {$driver eq "" || [dict exists $long_nets [$net getName]] || [dict exists $split_nets [$net getName]]} {
     continue
   }
-  set points [route_points $net]
-  set length_um [expr {[llength $points] ? [lindex $points end 2] / double($units) : 0}]
-  if {$route_repeaters && [llength [load_iterms $net]] == 1 && $length_um > $segment_um} {
+  set loads [load_iterms $net]
+  if {[llength $loads] == 1} {
+    set points [route_points $net $driver [lindex $loads 0]]
+    set length_um [expr {[llength $points] ? [lindex $points end 2] / double($units) : 0}]
+  } else {
+    set length_um [expr {[wire_length $net] / double($units)}]
+  }
+  if {$route_repeaters && [llength $loads] == 1 && $length_um > $segment_um} {
     dict set long_nets [$net getName] $length_um
+  } elseif {$route_repeaters && [llength $loads] > 1 && $length_um > $segment_um} {
+    dict set split_nets [$net getName] $length_um
   } else {
     dict set other_nets [$net getName] 1
   }
@@ -428,12 +600,11 @@ foreach pin $slew_pins {
 set repeaters 0
 dict for {net_name length_um} $long_nets {
   set net [$block findNet $net_name]
-  set points [route_points $net]
+  set load [lindex [load_iterms $net] 0]
+  set points [route_points $net [driver_iterm $net] $load]
   set total [lindex $points end 2]
   set segments [expr {int(ceil($length_um / $segment_um))}]
-  set load [lindex [load_iterms $net] 0]
-  # repeaters from the load back to the driver, each on the path at an equal share of the wire
-  set current $net
+  # repeaters from the driver on, each on the path at an equal share of the wire
   set chain {}
   for {set k 1} {$k < $segments} {incr k} {
     lappend chain [point_at $points [expr {$total * $k / double($segments)}]]
@@ -447,7 +618,30 @@ dict for {net_name length_um} $long_nets {
   move_load $load $input_net
   note [format "%s: %.1f um routed, %d repeaters along it" $net_name $length_um [expr {$segments - 1}]]
 }
-note "long nets over the slew limit: [dict size $long_nets], $repeaters repeaters"
+dict for {net_name length_um} $split_nets {
+  set net [$block findNet $net_name]
+  lassign [iterm_xy [driver_iterm $net]] dx dy
+  set members {}
+  foreach load [load_iterms $net] {
+    lassign [iterm_xy $load] x y
+    lappend members [list $load [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+  }
+  set members [lsort -integer -index 1 $members]
+  set far [lrange $members [expr {[llength $members] / 2}] end]
+  set x 0
+  set y 0
+  foreach member $far {
+    incr x [lindex $member 2]
+    incr y [lindex $member 3]
+  }
+  set repeater [new_buffer $repeater_cell $net [expr {$x / [llength $far]}] [expr {$y / [llength $far]}] SIGNAL split]
+  foreach member $far {
+    move_load [lindex $member 0] [[output_iterm $repeater] getNet]
+  }
+  incr repeaters
+  note [format "%s: %.1f um routed, %d of %d loads to a repeater" $net_name $length_um [llength $far] [llength $members]]
+}
+note "long nets over the slew limit: [dict size $long_nets] with one load, [dict size $split_nets] with several, $repeaters repeaters"
 
 # 3. Clock nets
 # The partitions' clock trunk: a repeater half way along each arm of the trunk net, and a buffer
@@ -509,6 +703,48 @@ if {$partition_clock_buffers} {
         [[$load getInst] getName] $distance]
     }
   }
+}
+
+# The partitions' clock trunk alone: every net between the port buffer and the partitions' clock
+# pins that reaches a load more than ECO_TRUNK_SPLIT_UM from its driver gets a repeater half way
+# to that load. In P13b the trunk buffer drove the two arms of the binary trunk, 129 um to each
+# side, over 288 um of wire, and the first branch buffer saw 150 ps of slew at the slow corner
+# (run F12). Both arms change alike, so the partitions keep their balance among themselves, and
+# the balance step below sets the registers against them again.
+if {$partition_trunk} {
+  set trunk_nets {}
+  foreach iterm $partition_pins {
+    set net [$iterm getNet]
+    for {set step 0} {$step < 50} {incr step} {
+      if {[string match clock_port_net_* [$net getName]]} {
+        break
+      }
+      dict set trunk_nets [$net getName] 1
+      set driver [driver_iterm $net]
+      if {$driver eq ""} {
+        break
+      }
+      set net [[input_iterm [$driver getInst]] getNet]
+    }
+  }
+  set trunk_repeaters 0
+  foreach trunk_name [dict keys $trunk_nets] {
+    set trunk [$block findNet $trunk_name]
+    lassign [iterm_xy [driver_iterm $trunk]] dx dy
+    foreach load [load_iterms $trunk] {
+      lassign [iterm_xy $load] lx ly
+      set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($units)}]
+      if {$distance < $trunk_split_um} {
+        continue
+      }
+      set repeater [new_buffer $clock_cell $trunk [expr {($lx + $dx) / 2}] [expr {($ly + $dy) / 2}] CLOCK ptrunk]
+      move_load $load [[output_iterm $repeater] getNet]
+      incr trunk_repeaters
+      note [format "partition clock trunk %s to %s: %.1f um, repeater half way" $trunk_name \
+        [[$load getInst] getName] $distance]
+    }
+  }
+  note "partition clock trunk: [dict size $trunk_nets] nets, $trunk_repeaters repeaters"
 }
 
 # Register-tree nets with a sink over a limit: a copy of the driver takes the far half
@@ -593,7 +829,8 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin [slew_violators $slew_limit_ps] {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]
-        || [dict exists $long_nets [$net getName]] || [dict exists $changed_nets [$net getName]]} {
+        || [dict exists $long_nets [$net getName]] || [dict exists $split_nets [$net getName]]
+        || [dict exists $changed_nets [$net getName]]} {
       continue
     }
     set driver [driver_iterm $net]
@@ -638,9 +875,66 @@ proc legalize {cells} {
 }
 note "cells new or resized: [mark_changed_cells $cells_at_start]"
 legalize $cells_at_start
+# how far legalization took the new cells from where they were put
+set moved {}
+dict for {name location} $intended {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  lappend moved [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($units)}]
+}
+if {[llength $moved]} {
+  set moved [lsort -real $moved]
+  note [format "new cells moved by legalization: median %.1f um, 90th percentile %.1f um, most %.1f um" \
+    [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved [expr {[llength $moved] * 9 / 10}]] [lindex $moved end]]
+}
+
+# Neighbours' nets
+# In run E7 the detailed route stopped with DRT-1231 (a pin without an access point) on a
+# register beside a new cell, whose own net the ECO had not touched; with that net's wires taken
+# off it routed (E7b). The nets of every cell in the same row within ECO_NEIGHBOUR_UM of a new or
+# resized cell are therefore routed again too.
+proc mark_neighbour_nets {cells reach_um} {
+  global block units
+  set reach [expr {int($reach_um * $units)}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $rows [$box yMin]] {
+      lassign $span low high
+      if {[$box xMax] >= $low && [$box xMin] <= $high} {
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            mark_changed $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return $neighbours
+}
+note "cells beside new or resized ones, their nets routed again: [mark_neighbour_nets $cells_at_start [setting ECO_NEIGHBOUR_UM 1.0]]"
 
 # Wires off every changed net, and of every net without a route
 destroy_changed_wires
+note "nets whose wires come off: [dict size $changed_nets]"
 global_route -end_incremental
 estimate_parasitics -placement
 summary "after the changes, placement parasitics"
@@ -692,6 +986,7 @@ note [format "partition clock balance after: error %.1f ps from the routed datab
   [expr {[balance_error] - $baseline_error}]]
 if {$balance_buffers} {
   legalize $cells_before_balance
+  mark_neighbour_nets $cells_before_balance [setting ECO_NEIGHBOUR_UM 1.0]
   destroy_changed_wires
 }
 global_route -end_incremental
