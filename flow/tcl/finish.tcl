@@ -3,12 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] stage_reports.tcl]
-# The swaps' database, or the top's routed ECO's (FINAL_SOURCE=5_4_eco_route)
-set final_source 5_3_eco
-if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
-  set final_source $::env(FINAL_SOURCE)
-}
-read_db $::env(RESULTS_DIR)/$final_source.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 
 # Supplies
 global_connect
