@@ -29,32 +29,7 @@ global_connect
 set drc_report $::env(REPORTS_DIR)/${result}_drc.rpt
 file delete $drc_report
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# After a routed ECO the router can stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO did not touch (run E7); with that net's wires taken off it routed (run E7b). On
-# that stop, the pin's net loses its wires and the route starts again, twice at most.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} route_error]} {
-    break
-  }
-  if {$attempt > 2 || ![regexp {DRT-1231} $route_error]
-      || ![regexp {Pin (\S+) does not have access point} $route_error -> pin_name]} {
-    error $route_error
-  }
-  set separator [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "detailed route: $route_error; instance $inst_name not found"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-  puts "detailed route: DRT-1231 at $pin_name, wires of [$net getName] taken off, attempt [expr {$attempt + 1}]"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+detailed_route -output_drc $drc_report -verbose 1
 
 # Violations
 # The router's count and its report must agree, and both must be zero.
