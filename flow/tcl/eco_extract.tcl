@@ -5,10 +5,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
+# Source and names of the round: the swaps' database and 5_4 for the first, a previous round's
+# result and its own stem for another
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_eco"}]
+set eco_stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4"}]
+read_db $::env(RESULTS_DIR)/$eco_source.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco_route_in.spef
+write_spef $::env(OBJECTS_DIR)/${eco_stem}_eco_route_in.spef
 
 # Partition clock balance on placement parasitics (eco_balance.tcl says why)
 set ::clock_tree_built 1
@@ -21,6 +25,6 @@ source [file join [file dirname [info script]] eco_balance.tcl]
 set error [balance_error]
 puts [format "eco_extract: registers %.1f ps, partition pins %.1f ps, target offset %.1f ps, error %.1f ps" \
   [mean_pin_arrival $register_sta_pins] [mean_pin_arrival $partition_sta_pins] $target_offset $error]
-set balance [open $::env(OBJECTS_DIR)/5_4_eco_balance.txt w]
+set balance [open $::env(OBJECTS_DIR)/${eco_stem}_eco_balance.txt w]
 puts $balance $error
 close $balance

@@ -30,7 +30,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] stage_reports.tcl]
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
+# Source and names of the round: the swaps' database and 5_4 for the first, a previous round's
+# result and its own stem for another
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_3_eco"}]
+set eco_stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4"}]
+read_db $::env(RESULTS_DIR)/$eco_source.odb
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -59,7 +63,7 @@ set clock_cell [lindex $::env(CTS_BUF_LIST) 0]
 # slew limits at the slow corner: every pin, and register clock pins
 set slew_limit_ps [setting ECO_SLEW_LIMIT_PS 75]
 set clock_pin_slew_ps [setting ECO_CLOCK_PIN_SLEW_PS 50]
-set report [open $::env(REPORTS_DIR)/5_4_eco_route.rpt w]
+set report [open $::env(REPORTS_DIR)/${eco_stem}_eco_route.rpt w]
 proc note {text} {
   global report
   puts $report $text
@@ -67,7 +71,7 @@ proc note {text} {
 }
 
 # Parasitics and constraints as in eco.tcl
-set spef $::env(OBJECTS_DIR)/5_4_eco_route_in.spef
+set spef $::env(OBJECTS_DIR)/${eco_stem}_eco_route_in.spef
 read_routed_timing $spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -110,7 +114,11 @@ proc new_buffer {master_name in_net x y sig_type prefix} {
   if {$master eq "NULL"} {
     error "eco_route: no cell $master_name"
   }
+  # names already taken by an earlier round are skipped
   incr eco_index
+  while {[$block findInst "eco_${prefix}_$eco_index"] ne "NULL" || [$block findNet "eco_${prefix}_${eco_index}_net"] ne "NULL"} {
+    incr eco_index
+  }
   set name "eco_${prefix}_$eco_index"
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_net"]
@@ -367,11 +375,11 @@ proc path_reports {stage} {
 }
 
 # Partition clock balance: the routed database's error, from eco_extract.tcl
-set baseline_file [open $::env(OBJECTS_DIR)/5_4_eco_balance.txt]
+set baseline_file [open $::env(OBJECTS_DIR)/${eco_stem}_eco_balance.txt]
 set baseline_error [string trim [read $baseline_file]]
 close $baseline_file
 if {![string is double -strict $baseline_error]} {
-  error "eco_route: no balance error in 5_4_eco_balance.txt"
+  error "eco_route: no balance error in ${eco_stem}_eco_balance.txt"
 }
 note [format "partition clock balance of the routed database on placement parasitics: error %.1f ps" $baseline_error]
 
@@ -938,7 +946,7 @@ note "nets whose wires come off: [dict size $changed_nets]"
 global_route -end_incremental
 estimate_parasitics -placement
 summary "after the changes, placement parasitics"
-path_reports 5_4_eco_round1
+path_reports ${eco_stem}_eco_round1
 note [format "partition clock balance on placement parasitics, after: error %.1f ps against %.1f ps before" \
   [balance_error] $baseline_error]
 
@@ -992,8 +1000,8 @@ if {$balance_buffers} {
 global_route -end_incremental
 estimate_parasitics -placement
 summary "balanced, placement parasitics"
-path_reports 5_4_eco_round2
+path_reports ${eco_stem}_eco_round2
 
 close $report
-write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+write_db $::env(RESULTS_DIR)/${eco_stem}_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_stem}_eco_grt.sdc
