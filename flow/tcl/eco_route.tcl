@@ -1002,6 +1002,22 @@ estimate_parasitics -placement
 summary "balanced, placement parasitics"
 path_reports ${eco_stem}_eco_round2
 
+# Every signal wire comes off, and the detailed route starts again from the guides, which every
+# net keeps. Routed incrementally, run E7 stopped with DRT-1231 on a register's SI pin and run E8
+# on u_addr_gen/stage1_fields[135]/D, on nets that the ECO had not touched and beside no new
+# cell, 50 and 70 minutes in. The incremental route took as long as a whole one, since the
+# router processed the whole die again.
+if {[setting ECO_REROUTE_ALL 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  note "signal nets whose wires come off for the detailed route: $cleared"
+}
+
 close $report
 write_db $::env(RESULTS_DIR)/${eco_stem}_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/${eco_stem}_eco_grt.sdc

@@ -1,6 +1,6 @@
 # Detailed route of the top's routed ECO
 # After a routed ECO the router can stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO did not touch (run E7); with that net's wires taken off it routed (run E7b). On
+# that the ECO did not touch (runs E7 and E8); with that net's wires taken off it routed (run E7b). On
 # that stop the pin's net loses its wires and the route starts again, twice at most. The
 # partition's detailed route runs route_detail.tcl alone.
 rename detailed_route detailed_route_once
@@ -9,8 +9,15 @@ proc detailed_route {args} {
     if {![catch {detailed_route_once {*}$args} route_error]} {
       return
     }
-    if {$attempt > 2 || ![regexp {DRT-1231} $route_error]
-        || ![regexp {Pin (\S+) does not have access point} $route_error -> pin_name]} {
+    # The error carries only its number; the pin is named in the stage's log.
+    set pin_name ""
+    set log_file $::env(LOG_DIR)/$::env(ROUTE_RESULT).log
+    if {[regexp {DRT-1231} $route_error] && [file exists $log_file]} {
+      foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log_file]] {
+        set pin_name $name
+      }
+    }
+    if {$attempt > 2 || $pin_name eq ""} {
       error $route_error
     }
     set separator [string last / $pin_name]
