@@ -483,6 +483,20 @@ def run_thrash():
                                   rng.randrange(256)))
             beats.append(beat(fields, tuser, index == POINTS - 1))
     run.segment(beats)
+
+    # LRU order, one query a segment: head h looks up the quad at (2h + 16t, 2h) of level 2,
+    # so tags t = 0, 1 and 2 share set 9h in all four banks
+    def quad_query(tag):
+        tuser = rng.randrange(1 << 32)
+        beats = []
+        for index in range(POINTS):
+            fields = [aim(config, tuser, 2, 2 * head + 16 * tag, rng.randrange(64), 2 * head, rng.randrange(64),
+                          rng.randrange(256)) for head in range(HEADS)]
+            beats.append(beat(fields, tuser, index == POINTS - 1))
+        return beats
+
+    for tag in (0, 1, 2, 1, 0, 1):
+        run.segment(quad_query(tag))
     return run
 
 

@@ -843,6 +843,27 @@ module mezdra_das_tb;
     u_scratchpad.arready_percent = 60;
     send(4, 2);
     drain();
+
+    // LRU order from a flushed cache, one query at a time: tags A, B, C, B, A, B in one set.
+    // C replaces A, the line used least recently, so B hits. That hit leaves C least recently
+    // used, so A replaces C and B hits again.
+    u_scratchpad.latency_min = 2;
+    u_scratchpad.latency_max = 8;
+    u_scratchpad.arready_percent = 100;
+    apply(0, CTRL_ENABLE | CTRL_FLUSH);
+    for (int step = 0; step < 6; step++) begin
+      snapshot_reads(0, reads);
+      send(5 + step);
+      drain();
+      if (step == 3 || step == 5) begin
+        for (int head = 0; head < HEADS; head++)
+          check(config_reads(0, head) == reads[head],
+                $sformatf("LRU step %0d: head %0d read %0d pixels of a line that should still be cached", step,
+                          head, config_reads(0, head) - reads[head]));
+      end else begin
+        expect_cold_reads(5 + step, 0, reads, $sformatf("LRU step %0d", step));
+      end
+    end
   endtask
 
   task automatic test_backpressure();
