@@ -509,6 +509,19 @@ def run_backpressure():
         beats += window_query(CONFIG_A, windows, rng)
     assert fits_cache(pixel_keys(CONFIG_A, beats))
     run.segment(beats)
+
+    # Eight queries that hit once the first segment has run, except the first point of the
+    # third, which each head aims at a cold pixel of level 3
+    first, second = beats[:POINTS], beats[POINTS:]
+    slow = list(first)
+    tdata, tuser, tlast = slow[0]
+    fields = [aim(CONFIG_A, tuser, 3, rng.randrange(24), rng.randrange(64), rng.randrange(14), rng.randrange(64),
+                  rng.randrange(256)) for _ in range(HEADS)]
+    slow[0] = beat(fields, tuser, tlast)
+    warm = pixel_keys(CONFIG_A, beats)
+    cold = pixel_keys(CONFIG_A, slow[:1])
+    assert all(not (warm[head] & cold[head]) for head in range(HEADS))
+    run.segment(first + second + slow + second + first + second + first + second)
     return run
 
 

@@ -868,6 +868,7 @@ module mezdra_das_tb;
 
   task automatic test_backpressure();
     int unsigned checked;
+    int unsigned closed;
 
     start_up();
     apply(0);
@@ -923,6 +924,22 @@ module mezdra_das_tb;
     check(releases_checked - checked == HEADS,
           $sformatf("%0d of %0d stalls after a given head were checked at their end", releases_checked - checked,
                     HEADS));
+
+    // A query waiting on a miss keeps its slot. The three queries behind it take the other
+    // slots as the two before it retire, and the next waits for the slot of the held query.
+    // Queries are first brought to a multiple of four, so that the held one takes slot 2.
+    if (queries_closed % 4 != 0) begin
+      start(0, 2, 4 - queries_closed % 4);
+      drain();
+    end
+    closed = queries_closed;
+    u_scratchpad.hold = 1'b1;
+    start(1);
+    wait_core(12 * QUERY_CYCLES);
+    check(queries_closed - closed == 6,
+          $sformatf("%0d queries taken while the third waited on a miss, 6 expected", queries_closed - closed));
+    u_scratchpad.hold = 1'b0;
+    drain();
   endtask
 
   task automatic test_apply();
