@@ -43,7 +43,7 @@ Every testbench run named here passes on the RTL (run B1 in ``runs/``). Entries 
      - With the result stream held low and all points hitting, queries 2 to 5 wait in slots 2, 3, 0 and 1. Every hit frees its pending entry and returns its credit, so query 6 is admitted into slot 2 on top of query 2.
      - breaks function
      - Busy bit per reorder slot. The first point of a query waits until its slot has retired.
-     - ``+test=backpressure`` (``m_axis_tready`` low for five query times under all-hit traffic) (passes on RTL)
+     - ``+test=backpressure`` (``m_axis_tready`` low for five query times under all-hit traffic, and a query held in slot 2 by a miss while exactly the three queries behind it are taken) (passes on RTL)
    * - R7
      - Configuration that may be changed only while the block is idle cannot be changed under continuous traffic. A second write finds the register busy and holds ``ahb_hreadyout`` low, and a write during a core reset hangs the fabric bus.
      - breaks function

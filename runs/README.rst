@@ -732,3 +732,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - 97db701, P13b's GDS
      - ``p13_top_grid_pins.rst``
+   * - B5
+     - das_head
+     - bench with the LRU order and a slot held by a miss, and the partition's mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - e097b42
+     - ``b5_head_mutants.rst``
