@@ -402,8 +402,13 @@ global_route -start_incremental
 if {[llength $scan_enable]} {
   set_case_analysis 0 $scan_enable
 }
+# with the slow corner's own derates, as sign-off times setup
+set_timing_derate -late -cell_delay [expr {(1 + $ocv) * (1 + $ageing)}]
+set_timing_derate -early -cell_delay [expr {1 - $ocv}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -max_passes 100 -verbose
+set_timing_derate -late -cell_delay $late_cell
+set_timing_derate -early -cell_delay $early_cell
 if {[llength $scan_enable]} {
   unset_case_analysis $scan_enable
 }
@@ -455,6 +460,19 @@ dict for {pin_name slack} $worst_hold {
   lappend hold_ends [list $pin_name $slack]
 }
 set hold_ends [lsort -real -index 1 $hold_ends]
+# The room at setup is read with the slow corner's own derates too: the flow's early derate on
+# the capture clock left u_read_slice.out_data[3] 22 ps at setup and no hold buffer (run E8).
+set_timing_derate -late -cell_delay [expr {(1 + $ocv) * (1 + $ageing)}]
+set_timing_derate -early -cell_delay [expr {1 - $ocv}]
+set setup_room {}
+foreach end $hold_ends {
+  set pin [get_pins -quiet [lindex $end 0]]
+  if {[llength $pin]} {
+    dict set setup_room [lindex $end 0] [get_property $pin slack_max]
+  }
+}
+set_timing_derate -late -cell_delay $flow_late_cell
+set_timing_derate -early -cell_delay $flow_early_cell
 set hold_buffers 0
 foreach end $hold_ends {
   lassign $end pin_name slack
@@ -462,7 +480,7 @@ foreach end $hold_ends {
   if {![llength $pin]} {
     continue
   }
-  set setup_slack [get_property $pin slack_max]
+  set setup_slack [dict get $setup_room $pin_name]
   set count [expr {int(ceil(($hold_target - $slack) / $hold_step_fast))}]
   while {$count > 0 && [string is double -strict $setup_slack] && $setup_slack - $count * $hold_step_slow < 10.0} {
     incr count -1
