@@ -741,5 +741,16 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      -
      -
-     - e097b42
+     - a8d772c
      - ``b5_head_mutants.rst``
+   * - F13
+     - das_head
+     - whole sign-off run of C2's final database with B5's bench: SIGNOFF PASS, mutants 28 of 30 and 18 of 20
+     - +5.76
+     -
+     - +10.1 (FF)
+     -
+     - 0
+     -
+     - 8c022bf, C2's database
+     - ``e8_top_routed_eco.rst``

@@ -69,7 +69,7 @@ The failures, as the bench printed them::
     mutant 92, +test=backpressure
     BENCH FAIL, 1 errors, first: 4 queries taken while the third waited on a miss, 6 expected
 
-The sign-off command's own mutant check of the partition, ``signoff run signoff/das_head.toml --only design,mutants -j 3`` with its output in a scratch folder, drew the same mutants on commit e097b42:
+The sign-off command's own mutant check of the partition, ``signoff run signoff/das_head.toml --only design,mutants -j 3`` with its output in a scratch folder, drew the same mutants on commit a8d772c:
 
 .. list-table::
    :header-rows: 1
