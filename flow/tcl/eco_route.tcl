@@ -594,8 +594,8 @@ note "hold buffers bypassed for setup: $bypassed"
 # 55 um apart, 119 um routed, 154 ps at the slow corner), so the wire, not the driver, sets the
 # slew. A net with one load and more than ECO_SEGMENT_UM of routed wire gets repeaters on its
 # routed path from driver to load, one every ECO_SEGMENT_UM. A net with several loads and that
-# much wire gets a repeater at the centroid of the half of its loads furthest from the driver,
-# which then drives them. Other nets are mended by sizing in part 4.
+# much wire gets a repeater at the centre of the cluster of its loads that lies further from the
+# driver, which then drives them. Other nets are mended by sizing in part 4.
 set long_nets {}
 set split_nets {}
 set other_nets {}
@@ -649,18 +649,27 @@ dict for {net_name length_um} $split_nets {
   lassign [iterm_xy [driver_iterm $net]] dx dy
   set members {}
   foreach load [load_iterms $net] {
-    lassign [iterm_xy $load] x y
-    lappend members [list $load [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    lappend members [concat [list $load] [iterm_xy $load]]
   }
-  set members [lsort -integer -index 1 $members]
-  set far [lrange $members [expr {[llength $members] / 2}] end]
-  set x 0
-  set y 0
-  foreach member $far {
-    incr x [lindex $member 2]
-    incr y [lindex $member 3]
+  # the cluster of loads, by location, whose centre lies further from the driver
+  set far_distance -1
+  foreach group [split_by_location $members [expr {([llength $members] + 1) / 2}]] {
+    set x 0
+    set y 0
+    foreach member $group {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {abs($x - $dx) + abs($y - $dy) > $far_distance} {
+      set far $group
+      set far_distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set far_x $x
+      set far_y $y
+    }
   }
-  set repeater [new_buffer $repeater_cell $net [expr {$x / [llength $far]}] [expr {$y / [llength $far]}] SIGNAL split]
+  set repeater [new_buffer $repeater_cell $net $far_x $far_y SIGNAL split]
   foreach member $far {
     move_load [lindex $member 0] [[output_iterm $repeater] getNet]
   }
@@ -773,7 +782,7 @@ if {$partition_trunk} {
   note "partition clock trunk: [dict size $trunk_nets] nets, $trunk_repeaters repeaters"
 }
 
-# Register-tree nets with a sink over a limit: a copy of the driver takes the far half
+# Register-tree nets with a sink over a limit: a copy of the driver takes the far cluster of sinks
 proc split_clock_net {net reason} {
   global block new_cells clock_split_nets
   set driver [driver_iterm $net]
@@ -787,22 +796,35 @@ proc split_clock_net {net reason} {
   lassign [iterm_xy $driver] dx dy
   set members {}
   foreach load [load_iterms $net] {
-    lassign [iterm_xy $load] x y
-    lappend members [list $load [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    lappend members [concat [list $load] [iterm_xy $load]]
   }
   if {[llength $members] < 2} {
     return
   }
-  set members [lsort -integer -index 1 $members]
-  set far [lrange $members [expr {[llength $members] / 2}] end]
-  set x 0
-  set y 0
-  foreach member $far {
-    incr x [lindex $member 2]
-    incr y [lindex $member 3]
+  # Two clusters by location, and the one whose centre lies further from the driver goes to the
+  # copy. Taken as the half of the sinks furthest from the driver, the copy's sinks lay on both
+  # sides of it in run E8 (eco_csplit_784: 3 sinks over 180 um, 122 ps at the slow corner).
+  set far ""
+  set far_distance -1
+  foreach group [split_by_location $members [expr {([llength $members] + 1) / 2}]] {
+    set x 0
+    set y 0
+    foreach member $group {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
   }
-  set x [expr {$x / [llength $far]}]
-  set y [expr {$y / [llength $far]}]
+  set x $far_x
+  set y $far_y
   set copy [new_buffer [[$driver_inst getMaster] getName] [[input_iterm $driver_inst] getNet] $x $y CLOCK csplit]
   foreach member $far {
     move_load [lindex $member 0] [[output_iterm $copy] getNet]
