@@ -270,6 +270,11 @@ flat-timing:
 	$(foreach corner,slow typical fast,$(call stage,mezdra_das,scripts/flat_timing.tcl,flat_timing_$(corner)) \
 		FLAT_CORNER=$(corner) HEAD_RESULTS=$(HEAD) OPENROAD_EXE=$$(command -v sta) &&) true
 
+# Setup and hold of a routed level with each corner's own derates, on the flow's parasitics
+.PHONY: corner-timing-mezdra_das
+corner-timing-mezdra_das:
+	$(call stage,mezdra_das,scripts/corner_timing.tcl,corner_timing) CHECK_DB=$(TOP)/$(CHECK_STAGE).odb
+
 # Static IR drop of both levels together: the top's drop at each partition copy's pins plus the
 # partition's own, from the two levels' sign-off runs.
 ir-total:
