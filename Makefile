@@ -58,10 +58,11 @@ INPUTS_mezdra_das_grt          = $(INPUTS_das_head_grt)
 INPUTS_mezdra_das_route        = $(INPUTS_das_head_route)
 INPUTS_mezdra_das_eco          = $(INPUTS_das_head_eco)
 INPUTS_mezdra_das_eco_route    = flow/tcl/eco_extract.tcl flow/tcl/eco_route.tcl flow/tcl/route_detail.tcl \
+                                 flow/tcl/route_detail_eco.tcl \
                                  flow/tcl/eco_balance.tcl \
                                  flow/tcl/cts_partitions.tcl flow/tcl/stage_reports.tcl scripts/clock_layers.tcl
 INPUTS_mezdra_das_clock_layers = $(INPUTS_das_head_clock_layers)
-INPUTS_mezdra_das_final        = $(INPUTS_das_head_final)
+INPUTS_mezdra_das_final        = $(INPUTS_das_head_final) flow/tcl/finish_eco_route.tcl
 
 .PHONY: FORCE
 $(BUILD)/%.inputs: FORCE
@@ -185,30 +186,44 @@ $(BUILD)/%/reports/5_2_clock_layers.rpt: $(BUILD)/%/5_2_route.odb $(BUILD)/%/clo
 		ODB_FILE=$(BUILD)/$*/5_2_route.odb CLOCK_LAYERS_STEP=report || true
 	cp $(BUILD)/$*/logs/5_2_clock_layers.log $@
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(BUILD)/%/reports/5_2_clock_layers.rpt \
-		$(BUILD)/%/final.inputs
-	$(call stage,$*,flow/tcl/finish.tcl,6_final)
+$(HEAD)/6_final.odb: $(HEAD)/5_3_eco.odb $(HEAD)/reports/5_2_clock_layers.rpt $(HEAD)/final.inputs
+	$(call stage,das_head,flow/tcl/finish.tcl,6_final)
 
-# The top's routed ECO: sizing, hold buffers and clock-net splits, with an incremental route
-# (eco_route.tcl says why). Its run E6 left the top's sign-off timing worse than P12's
-# (runs/e6_e7_top_routed_eco.rst), so it is a target of its own, and the top's final stage still
-# reads 5_3_eco.
+# The top's routed ECO, in two rounds between the swaps and the final stage: sizing, hold
+# buffers, repeaters and clock-net splits, and a detailed route of the whole top from the guides
+# (eco_route.tcl says why). The second round mends what the first one's route left.
+ECO_ROUTE_SETTINGS := ECO_ROUTE_REPEATERS=1 ECO_PARTITION_TRUNK=1
 .PHONY: eco-route-mezdra_das
-eco-route-mezdra_das: $(TOP)/5_4_eco_route.odb
+eco-route-mezdra_das: $(TOP)/5_5_eco_route.odb
 
 $(TOP)/5_4_eco_route.odb: $(TOP)/5_3_eco.odb $(TOP)/eco_route.inputs
 	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_4_eco_extract)
-	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_4_eco_grt)
-	$(call stage,mezdra_das,flow/tcl/route_detail.tcl,5_4_eco_route) \
+	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_4_eco_grt) $(ECO_ROUTE_SETTINGS)
+	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_4_eco_route) \
 		ROUTE_SOURCE=5_4_eco_grt ROUTE_RESULT=5_4_eco_route
 
+$(TOP)/5_5_eco_route.odb: $(TOP)/5_4_eco_route.odb $(TOP)/eco_route.inputs
+	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_5_eco_extract) ECO_SOURCE=5_4_eco_route ECO_STEM=5_5
+	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_5_eco_grt) ECO_SOURCE=5_4_eco_route ECO_STEM=5_5 \
+		$(ECO_ROUTE_SETTINGS)
+	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_5_eco_route) \
+		ROUTE_SOURCE=5_5_eco_grt ROUTE_RESULT=5_5_eco_route
+
+# The top's trunk report is taken again after the routed ECO, which routes every net again.
+$(TOP)/reports/5_5_clock_layers.rpt: $(TOP)/5_5_eco_route.odb $(TOP)/clock_layers.inputs
+	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_5_clock_layers) \
+		ODB_FILE=$(TOP)/5_5_eco_route.odb CLOCK_LAYERS_STEP=report || true
+	cp $(TOP)/logs/5_5_clock_layers.log $@
+
+$(TOP)/6_final.odb: $(TOP)/5_5_eco_route.odb $(TOP)/reports/5_5_clock_layers.rpt $(TOP)/final.inputs
+	$(call stage,mezdra_das,flow/tcl/finish_eco_route.tcl,6_final) FINAL_SOURCE=5_5_eco_route
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	$(call orfs,$*) do-gds
 
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_eco.odb
 .PRECIOUS: $(BUILD)/%/reports/5_2_clock_layers.rpt $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds
-.PRECIOUS: $(TOP)/5_4_eco_route.odb
+.PRECIOUS: $(TOP)/5_4_eco_route.odb $(TOP)/5_5_eco_route.odb $(TOP)/reports/5_5_clock_layers.rpt
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head
@@ -251,8 +266,9 @@ reset-four-state:
 scan-shift-das_head scan-shift-mezdra_das: scan-shift-%:
 	SCAN_WORK=$(BUILD)/scan/$* bash scripts/scan_shift.sh $* $(BUILD)/$*/$(CHECK_STAGE).odb
 
-clock-trunk-layers-das_head clock-trunk-layers-mezdra_das: clock-trunk-layers-%: \
-		$(BUILD)/%/reports/5_2_clock_layers.rpt
+clock-trunk-layers-das_head: $(HEAD)/reports/5_2_clock_layers.rpt
+clock-trunk-layers-mezdra_das: $(TOP)/reports/5_5_clock_layers.rpt
+clock-trunk-layers-das_head clock-trunk-layers-mezdra_das:
 	@grep -h "^clock_layers: \(PASS\|FAIL\)" $< || { echo "clock_layers: no verdict in $<"; exit 1; }
 	@grep -q "^clock_layers: PASS" $<
 
