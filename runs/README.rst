@@ -754,3 +754,36 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - 8c022bf, C2's database
      - ``e8_top_routed_eco.rst``
+   * - E8
+     - mezdra_das
+     - routed ECO on P13b's swapped database with hold chosen at each corner's own derates, repeaters on routed paths and trunk repeaters; incremental detailed route stopped with DRT-1231 after 70 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - c42a4b3, P13b's database
+     - ``e8_top_routed_eco.rst``
+   * - E8b
+     - mezdra_das
+     - E8's global route with every signal wire off, detailed route from the guides (0 violations), final database and GDS
+     - -40.2 (flow), -30.0 (own derates)
+     - -344.0
+     - -58.7 (slow), -37.3 (fast), 523 endpoints (flow); -40.8 (SS), -13.8 (FF, 16 endpoints) with own derates
+     - 0
+     - 0
+     - 122,260 with the partition abstracts
+     - c42a4b3 and d44cf9e, P13b's database
+     - ``e8_top_routed_eco.rst``
+   * - E9
+     - mezdra_das
+     - second round of the routed ECO on E8b's routed database, detailed route (0 violations), final database and GDS; the build's top
+     - -23.7 (flow), -15.5 (own derates, 8 endpoints)
+     - -241.0
+     - -3.2 (slow), -17.5 (fast), 506 endpoints (flow); none at SS, -2.4 at FF (1 endpoint) with own derates
+     - 0
+     - 0
+     - 122,279 with the partition abstracts
+     - 34e494d, E8b's database
+     - ``e8_top_routed_eco.rst``
