@@ -559,7 +559,20 @@ foreach pins $path_pins {
       continue
     }
     # pin: the hold buffer's input; the path goes on from its output to the next pin
+    # A path from an input port starts at the port, whose cell read as the buffer that it feeds:
+    # in run E9 that buffer's own output went onto the port's net (a loop, two drivers, and an
+    # undriven input buffer). Each of the three pins must be a cell's pin, the first two the
+    # buffer's input and output, and the third a load.
     set next_pin [lindex $pins [expr {$k + 2}]]
+    set buffer_in [sta::sta_to_db_pin $pin]
+    set buffer_out [sta::sta_to_db_pin [lindex $pins [expr {$k + 1}]]]
+    set load_in [sta::sta_to_db_pin $next_pin]
+    if {$buffer_in eq "NULL" || $buffer_out eq "NULL" || $load_in eq "NULL"
+        || [$buffer_in getInst] ne [$buffer_out getInst] || ![$buffer_in isInputSignal]
+        || ![$buffer_out isOutputSignal] || ![$load_in isInputSignal]
+        || [$load_in getInst] eq [$buffer_in getInst]} {
+      continue
+    }
     if {[dict exists $seen [get_full_name $next_pin]]} {
       continue
     }
