@@ -778,7 +778,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - ``e8_top_routed_eco.rst``
    * - E9
      - mezdra_das
-     - second round of the routed ECO on E8b's routed database, detailed route (0 violations), final database and GDS; the build's top
+     - second round of the routed ECO on E8b's routed database, detailed route (0 violations), final database and GDS; not the top, since sign-off run F14 found a hold buffer's output on an input port's net
      - -23.7 (flow), -15.5 (own derates, 8 endpoints)
      - -241.0
      - -3.2 (slow), -17.5 (fast), 506 endpoints (flow); none at SS, -2.4 at FF (1 endpoint) with own derates
@@ -786,4 +786,15 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      - 122,279 with the partition abstracts
      - 34e494d, E8b's database
+     - ``e8_top_routed_eco.rst``
+   * - F14
+     - mezdra_das
+     - sign-off run of E9, stopped after 13 minutes: structure, equiv and gatesim fail on a loop through hold57288; setup -15.5 ps on 8 endpoints, hold -2.4 ps at FF on 1, 65 slew pins at SS
+     - -15.5
+     -
+     - -2.4 (FF)
+     -
+     - not run
+     -
+     - 5188f08, E9's database
      - ``e8_top_routed_eco.rst``

@@ -105,4 +105,23 @@ Its detailed route took 56 minutes at 12 threads, with 0 violations and 0 antenn
 
 The worst setup endpoint is again ``u_addr_gen/out_point[364]``, whose path from ``u_core_ctrl/cfg_height[1]`` launches from a register of the ungated branch, late in the tree, and is captured behind a clone of a clock gate. The last hold miss is a scan link into ``u_addr_gen/g_axis[1].g_pair[0].factor[8]``. The trunk report after E9's route puts 1,962.8 um of 13,307.6 um of trunk wire (14.7%) on M2 to M5, against 14.3% in P13b.
 
-E9 became the build's top (commit 5188f08 puts both rounds into the Makefile's chain). Its stages ran in scratch folders and its stamps were written from the files of that commit, as for P13b. Make would not rebuild E9 exactly from those files. E8's own round had neither the slow corner's derates for setup nor the clustered splits, and its wires were taken off by a one-off script that does what ``ECO_REROUTE_ALL`` now does. The detailed routes of E8 and E8b ran the retry inline in ``route_detail.tcl``, which moved unchanged into ``route_detail_eco.tcl``.
+Sign-off run F14 and the fault
+------------------------------
+
+E9 became the build's top for a moment (commit 5188f08 put both rounds into the Makefile's chain), and ``signoff run signoff/mezdra_das.toml --record -j 14`` started on it. Its timing checks gave the figures above: setup -15.5 ps on 8 endpoints at SS, hold -2.4 ps on 1 endpoint at FF and none at SS, and 65 pins over the slew limit at SS, 41 at TT and 38 at FF. But three checks failed on the netlist itself:
+
+.. code-block:: text
+
+   FAIL  structure    3 of 7 items passed
+           fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (hold57288)
+           fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": input584.A
+           fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": s_axis_tdata[323]
+   FAIL  equiv        5 of 7 items passed
+           fail registers: 2 of 13973 registers' next states differ from the synthesised netlist: u_stream_slice.out_data[324], u_stream_slice.spare_data[324]
+   FAIL  gatesim      12 of 24 items passed
+
+The stage's setup step bypasses a flow hold buffer on a path that misses setup, by moving the next load onto the buffer's input net. On the path from ``s_axis_tdata[323]`` the first point is the port, and the port's cell read as ``hold57288``, the buffer that it feeds. The stage took the port for the buffer's input and the buffer's own output for the load, and moved ``hold57288/Y`` onto the port's net. E9's log shows it: ``hold57288: hold57288/Y moved to its input net s_axis_tdata[323]``. E8 made the same move. Every result of head 6 in the gate-level runs was wrong, since bit 323 of the stream carries its data. The run was stopped there, 13 minutes in, and its folder replaced F12's in the build. Flat timing of E9 at the slow corner had finished by then (setup -19.9 ps on 28 endpoints, hold +14.5 ps).
+
+Commit 929f30e mends the step. A buffer is bypassed only where the path's three pins are the buffer's input, its output and a load's input, each a cell's pin. It also takes the two rounds off the top's chain again, and P13b's final database and GDS went back into the build. Until a run of the mended stage from P13b passes sign-off, the top stays P13b.
+
+Not done: E9's clock-pin slew and port skew, its IR drop, DRC, LVS and mutants were not reached. No run of the mended stage was made.
