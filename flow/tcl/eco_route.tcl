@@ -602,6 +602,28 @@ foreach {iterm net} $bypasses {
 }
 note "hold buffers bypassed for setup: $bypassed"
 
+# Two clusters of {iterm x y} members by location, and the one whose centre lies further from
+# x y, with that centre
+proc far_cluster {members x y} {
+  set far_distance -1
+  foreach group [split_by_location $members [expr {([llength $members] + 1) / 2}]] {
+    set group_x 0
+    set group_y 0
+    foreach member $group {
+      incr group_x [lindex $member 1]
+      incr group_y [lindex $member 2]
+    }
+    set group_x [expr {$group_x / [llength $group]}]
+    set group_y [expr {$group_y / [llength $group]}]
+    set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+    if {$distance > $far_distance} {
+      set far [list $group $group_x $group_y]
+      set far_distance $distance
+    }
+  }
+  return $far
+}
+
 # 2. Data nets over the slew limit
 # In the spine the routes of P13b ran up to twice their nets' half perimeter (u_collect/net43106:
 # 55 um apart, 119 um routed, 154 ps at the slow corner), so the wire, not the driver, sets the
@@ -664,24 +686,7 @@ dict for {net_name length_um} $split_nets {
   foreach load [load_iterms $net] {
     lappend members [concat [list $load] [iterm_xy $load]]
   }
-  # the cluster of loads, by location, whose centre lies further from the driver
-  set far_distance -1
-  foreach group [split_by_location $members [expr {([llength $members] + 1) / 2}]] {
-    set x 0
-    set y 0
-    foreach member $group {
-      incr x [lindex $member 1]
-      incr y [lindex $member 2]
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    if {abs($x - $dx) + abs($y - $dy) > $far_distance} {
-      set far $group
-      set far_distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      set far_x $x
-      set far_y $y
-    }
-  }
+  lassign [far_cluster $members $dx $dy] far far_x far_y
   set repeater [new_buffer $repeater_cell $net $far_x $far_y SIGNAL split]
   foreach member $far {
     move_load [lindex $member 0] [[output_iterm $repeater] getNet]
@@ -817,27 +822,7 @@ proc split_clock_net {net reason} {
   # Two clusters by location, and the one whose centre lies further from the driver goes to the
   # copy. Taken as the half of the sinks furthest from the driver, the copy's sinks lay on both
   # sides of it in run E8 (eco_csplit_784: 3 sinks over 180 um, 122 ps at the slow corner).
-  set far ""
-  set far_distance -1
-  foreach group [split_by_location $members [expr {([llength $members] + 1) / 2}]] {
-    set x 0
-    set y 0
-    foreach member $group {
-      incr x [lindex $member 1]
-      incr y [lindex $member 2]
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-    if {$distance > $far_distance} {
-      set far $group
-      set far_distance $distance
-      set far_x $x
-      set far_y $y
-    }
-  }
-  set x $far_x
-  set y $far_y
+  lassign [far_cluster $members $dx $dy] far x y
   set copy [new_buffer [[$driver_inst getMaster] getName] [[input_iterm $driver_inst] getNet] $x $y CLOCK csplit]
   foreach member $far {
     move_load [lindex $member 0] [[output_iterm $copy] getNet]
