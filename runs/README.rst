@@ -753,7 +753,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0
      -
      - 8c022bf, C2's database
-     - ``e8_top_routed_eco.rst``
+     - ``b5_head_mutants.rst``
    * - E8
      - mezdra_das
      - routed ECO on P13b's swapped database with hold chosen at each corner's own derates, repeaters on routed paths and trunk repeaters; incremental detailed route stopped with DRT-1231 after 70 minutes

@@ -90,3 +90,8 @@ Open
 ----
 
 Mutants 1, 18, 93 and 107 stay survivors of the sign-off check, since no run can tell them from the RTL. Coverage, gate-level simulation and the top's mutants were not run again.
+
+Partition sign-off with this bench
+----------------------------------
+
+The partition's whole sign-off was run again with this bench, since its bench is the top's (run F13, ``signoff run signoff/das_head.toml --record -j 3`` at commit 8c022bf, 44 minutes beside other runs): ``SIGNOFF PASS das_head: 27 passed``. Its mutant check caught 28 of 30 and 18 of 20, with survivors 1 and 18 among all mutants and 93 and 107 among the control mutants, and the recorded figures did not change.
