@@ -189,24 +189,31 @@ $(BUILD)/%/reports/5_2_clock_layers.rpt: $(BUILD)/%/5_2_route.odb $(BUILD)/%/clo
 $(HEAD)/6_final.odb: $(HEAD)/5_3_eco.odb $(HEAD)/reports/5_2_clock_layers.rpt $(HEAD)/final.inputs
 	$(call stage,das_head,flow/tcl/finish.tcl,6_final)
 
-$(TOP)/6_final.odb: $(TOP)/5_6_eco_route.odb $(TOP)/reports/5_6_clock_layers.rpt $(TOP)/final.inputs
-	$(call stage,mezdra_das,flow/tcl/finish_eco_route.tcl,6_final) FINAL_SOURCE=5_6_eco_route
+$(TOP)/6_final.odb: $(TOP)/5_7_eco_route.odb $(TOP)/reports/5_7_clock_layers.rpt $(TOP)/final.inputs
+	$(call stage,mezdra_das,flow/tcl/finish_eco_route.tcl,6_final) FINAL_SOURCE=5_7_eco_route
 
-# The top's routed ECO, three rounds between the swaps and the final stage: sizing, hold buffers,
+# The top's routed ECO, four rounds between the swaps and the final stage: sizing, hold buffers,
 # repeaters and clock-net splits, and a detailed route of the whole top from the guides
 # (eco_route.tcl says why). The second round also delays the capture clock of the last setup
 # misses, and the third puts repeaters on port nets and takes out earlier rounds' hold buffers
-# that a setup path no longer needs. finish_eco_route.tcl makes the final database from the third.
+# that a setup path no longer needs. The fourth weighs that at each corner's own delay, puts hold
+# buffers on a hold path's own pins where its data pin has no room, sizes the drivers of nets
+# split before instead of splitting them again, steps a driver with no bigger size to a faster
+# threshold voltage, and moves input ports along their edge towards far loads.
+# finish_eco_route.tcl makes the final database from the fourth.
 ECO_ROUTE_SETTINGS := ECO_ROUTE_REPEATERS=1 ECO_PARTITION_TRUNK=1
 # the second round adds the capture clocks' buffers, splits from 20 um and clock-net clusters
 ECO_ROUTE_SETTINGS_2 := $(ECO_ROUTE_SETTINGS) ECO_SETUP_SKEW=1 ECO_SPLIT_UM=20 ECO_CLOCK_SPLIT_UM=60
 # the detailed routes run at a fixed thread count each, since the router's result follows it
 ECO_ROUTE_SETTINGS_3 := $(ECO_ROUTE_SETTINGS_2) ECO_PORT_REPEATERS=1 ECO_BYPASS_ECO_HOLD=1
+ECO_ROUTE_SETTINGS_4 := $(ECO_ROUTE_SETTINGS_3) ECO_BYPASS_OWN_CORNERS=1 ECO_HOLD_SIDE_PINS=1 \
+	ECO_SPLIT_ONCE=1 ECO_SLEW_VT_STEP=1 ECO_PORT_MOVE_UM=30
 ECO_ROUTE_CORES   := 12
 ECO_ROUTE_CORES_2 := 14
 ECO_ROUTE_CORES_3 := 12
+ECO_ROUTE_CORES_4 := 12
 .PHONY: eco-route-mezdra_das
-eco-route-mezdra_das: $(TOP)/5_6_eco_route.odb
+eco-route-mezdra_das: $(TOP)/5_7_eco_route.odb
 
 $(TOP)/5_4_eco_route.odb: $(TOP)/5_3_eco.odb $(TOP)/eco_route.inputs
 	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_4_eco_extract)
@@ -228,11 +235,18 @@ $(TOP)/5_6_eco_route.odb: $(TOP)/5_5_eco_route.odb $(TOP)/eco_route.inputs
 	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_6_eco_route) \
 		ROUTE_SOURCE=5_6_eco_grt ROUTE_RESULT=5_6_eco_route NUM_CORES=$(ECO_ROUTE_CORES_3)
 
+$(TOP)/5_7_eco_route.odb: $(TOP)/5_6_eco_route.odb $(TOP)/eco_route.inputs
+	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_7_eco_extract) ECO_SOURCE=5_6_eco_route ECO_STEM=5_7
+	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_7_eco_grt) ECO_SOURCE=5_6_eco_route ECO_STEM=5_7 \
+		$(ECO_ROUTE_SETTINGS_4)
+	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_7_eco_route) \
+		ROUTE_SOURCE=5_7_eco_grt ROUTE_RESULT=5_7_eco_route NUM_CORES=$(ECO_ROUTE_CORES_4)
+
 # The top's trunk report is taken again after the last round, which routes every net again.
-$(TOP)/reports/5_6_clock_layers.rpt: $(TOP)/5_6_eco_route.odb $(TOP)/clock_layers.inputs
-	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_6_clock_layers) \
-		ODB_FILE=$(TOP)/5_6_eco_route.odb CLOCK_LAYERS_STEP=report || true
-	cp $(TOP)/logs/5_6_clock_layers.log $@
+$(TOP)/reports/5_7_clock_layers.rpt: $(TOP)/5_7_eco_route.odb $(TOP)/clock_layers.inputs
+	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_7_clock_layers) \
+		ODB_FILE=$(TOP)/5_7_eco_route.odb CLOCK_LAYERS_STEP=report || true
+	cp $(TOP)/logs/5_7_clock_layers.log $@
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	$(call orfs,$*) do-gds
@@ -240,7 +254,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_eco.odb
 .PRECIOUS: $(BUILD)/%/reports/5_2_clock_layers.rpt $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds
 .PRECIOUS: $(TOP)/5_4_eco_route.odb $(TOP)/5_5_eco_route.odb $(TOP)/5_6_eco_route.odb
-.PRECIOUS: $(TOP)/reports/5_6_clock_layers.rpt
+.PRECIOUS: $(TOP)/5_7_eco_route.odb $(TOP)/reports/5_7_clock_layers.rpt
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head
@@ -284,7 +298,7 @@ scan-shift-das_head scan-shift-mezdra_das: scan-shift-%:
 	SCAN_WORK=$(BUILD)/scan/$* bash scripts/scan_shift.sh $* $(BUILD)/$*/$(CHECK_STAGE).odb
 
 clock-trunk-layers-das_head: $(HEAD)/reports/5_2_clock_layers.rpt
-clock-trunk-layers-mezdra_das: $(TOP)/reports/5_6_clock_layers.rpt
+clock-trunk-layers-mezdra_das: $(TOP)/reports/5_7_clock_layers.rpt
 clock-trunk-layers-das_head clock-trunk-layers-mezdra_das:
 	@grep -h "^clock_layers: \(PASS\|FAIL\)" $< || { echo "clock_layers: no verdict in $<"; exit 1; }
 	@grep -q "^clock_layers: PASS" $<

@@ -576,10 +576,13 @@ proc hold_endpoints {scene late_cell early_cell target} {
 }
 set flow_late_cell $late_cell
 set flow_early_cell $early_cell
+set own_derates [dict create \
+  fast [list [expr {1 + $ocv}] [expr {(1 - $ocv) * (1 - $fast_early)}]] \
+  slow [list [expr {(1 + $ocv) * (1 + $ageing)}] [expr {1 - $ocv}]]]
 set worst_hold {}
-foreach {scene late early} [list \
-    fast [expr {1 + $ocv}] [expr {(1 - $ocv) * (1 - $fast_early)}] \
-    slow [expr {(1 + $ocv) * (1 + $ageing)}] [expr {1 - $ocv}]] {
+set worst_scene {}
+foreach scene {fast slow} {
+  lassign [dict get $own_derates $scene] late early
   set ends [hold_endpoints $scene $late $early $hold_target]
   note [format "hold at the %s corner with its own derates (late %.4f, early %.4f): %d endpoints under %s ps" \
     $scene $late $early [llength $ends] $hold_target]
@@ -587,6 +590,7 @@ foreach {scene late early} [list \
     lassign $end pin_name slack
     if {![dict exists $worst_hold $pin_name] || $slack < [dict get $worst_hold $pin_name]} {
       dict set worst_hold $pin_name $slack
+      dict set worst_scene $pin_name $scene
     }
   }
 }
@@ -611,6 +615,7 @@ foreach end $hold_ends {
 set_timing_derate -late -cell_delay $flow_late_cell
 set_timing_derate -early -cell_delay $flow_early_cell
 set hold_buffers 0
+set no_room {}
 foreach end $hold_ends {
   lassign $end pin_name slack
   set pin [get_pins -quiet $pin_name]
@@ -624,6 +629,7 @@ foreach end $hold_ends {
   }
   if {$count <= 0} {
     note [format "hold %s: %.1f ps, no room at setup (%s ps)" $pin_name $slack $setup_slack]
+    lappend no_room [list $pin_name $slack]
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
@@ -636,6 +642,73 @@ foreach end $hold_ends {
   note [format "hold %s: %.1f ps, %d buffers (setup slack %s ps)" $pin_name $slack $count $setup_slack]
 }
 note "hold: [llength $hold_ends] endpoints under $hold_target ps, $hold_buffers buffers"
+
+# Hold on the hold path's own pins (ECO_HOLD_SIDE_PINS=1)
+# After run E11, u_read_slice.out_data[1] missed hold by 1.5 ps at SS on its path from the input
+# m_axi_arready (sign-off run F17), and its data pin had no room at setup for a buffer: the
+# setup path comes in through another input of the same gates. Where the data pin has no room,
+# the buffers go on the input pin of the worst hold path that lies nearest the endpoint and whose
+# own setup slack at the slow corner, over every path through it, leaves room for them. Only the
+# paths through that pin get later. The path is taken at the corner where the endpoint's hold is
+# worst, with that corner's own derates, and scan_en free as above.
+if {[setting ECO_HOLD_SIDE_PINS 0]} {
+  set side_plan {}
+  foreach end $no_room {
+    lassign $end pin_name slack
+    set scene [dict get $worst_scene $pin_name]
+    lassign [dict get $own_derates $scene] late early
+    set_timing_derate -late -cell_delay $late
+    set_timing_derate -early -cell_delay $early
+    set path_end [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay min -scenes $scene \
+      -group_path_count 1] 0]
+    if {![llength $path_end]} {
+      note "hold side pin $pin_name: no path at the $scene corner"
+      continue
+    }
+    # the path's pins at once, since a later query invalidates the path
+    set path_pins [lmap point [get_property $path_end points] {get_property $point pin}]
+    set candidates {}
+    for {set k [expr {[llength $path_pins] - 2}]} {$k > 0} {incr k -1} {
+      set path_pin [lindex $path_pins $k]
+      if {[get_property $path_pin direction] eq "input" && [llength [get_cells -quiet -of_objects $path_pin]]} {
+        lappend candidates $path_pin
+      }
+    }
+    lassign [dict get $own_derates slow] late early
+    set_timing_derate -late -cell_delay $late
+    set_timing_derate -early -cell_delay $early
+    set count [expr {int(ceil(($hold_target - $slack) / $hold_step_fast))}]
+    set chosen ""
+    foreach candidate $candidates {
+      set room [get_property $candidate slack_max]
+      if {[string is double -strict $room] && $room - $count * $hold_step_slow >= 10.0} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      note [format "hold side pin %s: %.1f ps at the %s corner, no pin of its path with room at setup" \
+        $pin_name $slack $scene]
+      continue
+    }
+    lappend side_plan [list $pin_name $slack $scene [get_full_name $chosen] $count $room]
+  }
+  set_timing_derate -late -cell_delay $flow_late_cell
+  set_timing_derate -early -cell_delay $flow_early_cell
+  foreach plan $side_plan {
+    lassign $plan pin_name slack scene chosen count room
+    set iterm [sta::sta_to_db_pin [get_pins $chosen]]
+    lassign [iterm_xy $iterm] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [new_buffer $hold_cell [$iterm getNet] $x $y SIGNAL hold]
+      move_load $iterm [[output_iterm $buffer] getNet]
+      incr hold_buffers
+    }
+    note [format "hold side pin %s: %.1f ps at the %s corner, %d buffers at %s (setup slack %.1f ps)" \
+      $pin_name $slack $scene $count $chosen $room]
+  }
+  note "hold on side pins: [llength $side_plan] of [llength $no_room] endpoints without room at their data pin"
+}
 
 
 # Analysis on the extracted parasitics, ahead of the structural changes
@@ -690,12 +763,28 @@ set remove_bypassed [setting ECO_BYPASS_ECO_HOLD 0]
 set bypass_pattern [expr {$remove_bypassed ? {^(eco_)?hold} : {^hold}}]
 # the margin over the buffer's delay: 20 ps on the flow's derates, 10 ps on each corner's own
 set bypass_margin [expr {$remove_bypassed ? [setting ECO_BYPASS_MARGIN_PS 10] : 20.0}]
+# With ECO_BYPASS_OWN_CORNERS=1 the setup paths are those that miss at the slow corner with its
+# own derates, as sign-off times setup, and each corner's hold slack at a load is weighed against
+# the buffer's delay at that corner. E11's third round took eco_hold_355 out of the path to
+# u_read_slice.out_data[1] at 21.5 ps of hold, the worse corner's, against 11.0 ps, the fast
+# corner's delay of the buffer; sign-off run F17 then found -1.5 ps of hold at SS.
+set own_corners [setting ECO_BYPASS_OWN_CORNERS 0]
+set setup_scenes {}
+if {$own_corners} {
+  lassign [dict get $own_derates slow] late early
+  set_timing_derate -late -cell_delay $late
+  set_timing_derate -early -cell_delay $early
+  set setup_scenes {-scenes slow}
+}
 # The paths' pins are taken first, since a hold query invalidates the setup paths found.
 set path_pins {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack] {
+foreach path_end [find_timing_paths -path_delay max {*}$setup_scenes -group_path_count 50 \
+    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
   lappend path_pins [lmap point [get_property $path_end points] {get_property $point pin}]
 }
+set_timing_derate -late -cell_delay $late_cell
+set_timing_derate -early -cell_delay $early_cell
+note "setup paths for the bypass: [llength $path_pins]"
 # With ECO_BYPASS_ECO_HOLD=1 the hold slack of each load is read with each corner's own
 # derates, the worse of the two: in the flow's derates the fast corner's capture clock carries
 # the ageing derate, and E10's third round kept eco_hold_354 at 6.7 ps where sign-off run F16
@@ -726,6 +815,15 @@ if {$remove_bypassed} {
         continue
       }
       set slack [get_property $path_end slack]
+      if {$own_corners} {
+        # the slack left once the buffer, the two points ahead of the load, is taken out
+        set points [get_property $path_end points]
+        if {[llength $points] < 3} {
+          continue
+        }
+        set slack [expr {$slack - ([get_property [lindex $points end-1] arrival] \
+          - [get_property [lindex $points end-2] arrival])}]
+      }
       set name [get_full_name $load]
       if {![dict exists $own_hold $name] || $slack < [dict get $own_hold $name]} {
         dict set own_hold $name $slack
@@ -771,6 +869,10 @@ foreach pins $path_pins {
     }
     set buffer_delay [expr {[get_property [lindex $pins [expr {$k + 1}]] arrival_min_rise] \
       - [get_property $pin arrival_min_rise]}]
+    if {$own_corners} {
+      # own_hold holds each corner's slack less that corner's delay of the buffer
+      set buffer_delay 0.0
+    }
     if {![string is double -strict $hold_slack] || $hold_slack - $buffer_delay < $bypass_margin} {
       note [format "%s: kept on the path to %s (hold slack %s ps)" [get_name $cell] \
         [get_full_name $next_pin] $hold_slack]
@@ -848,6 +950,11 @@ proc far_cluster {members x y} {
 # routed path from driver to load, one every ECO_SEGMENT_UM. A net with several loads and that
 # much wire gets a repeater at the centre of the cluster of its loads that lies further from the
 # driver, which then drives them. Other nets are mended by sizing in part 4.
+# With ECO_SPLIT_ONCE=1 a net that an earlier round split, one that drives a split repeater, is
+# mended by sizing its driver instead. A second split puts another repeater at the far load, since
+# the repeater's centre is its cluster's, and leaves the wire as it was: after E11's third round
+# BUFx3 cells still drove 60 to 67 um to their split repeaters, at up to 92.4 ps (run F17).
+set split_once [setting ECO_SPLIT_ONCE 0]
 set long_nets {}
 set split_nets {}
 set other_nets {}
@@ -861,6 +968,10 @@ foreach pin $slew_pins {
     continue
   }
   set loads [load_iterms $net]
+  if {$split_once && [llength [lsearch -all -glob [lmap load $loads {[$load getInst] getName}] eco_split_*]]} {
+    dict set other_nets [$net getName] 1
+    continue
+  }
   if {[llength $loads] == 1} {
     set points [route_points $net $driver [lindex $loads 0]]
     set length_um [expr {[llength $points] ? [lindex $points end 2] / double($units) : 0}]
@@ -913,6 +1024,120 @@ dict for {net_name length_um} $split_nets {
 }
 note "long nets over the slew limit: [dict size $long_nets] with one load, [dict size $split_nets] with several, $repeaters repeaters"
 
+# Input ports far along their edge from their one load (ECO_PORT_MOVE_UM)
+# After E11 the test inputs scan_en and scan_in[3:0] stood on M7 at x = 318 um on the north edge,
+# over a partition, and their input buffers in the nearest rows, at the north end of the middle
+# channel, 58 um to the west. Each net ran 58 um of M4 along the die's edge from the port's
+# BUFx4 driving cell, and three buffers saw 83 to 88 ps at SS (run F17). A repeater beside the
+# port is legalized into the same rows. An input port with one load, more than ECO_PORT_MOVE_UM
+# of routed wire and more than that distance along its edge to the load moves along the edge, on
+# its layer, to the free slot nearest the load that lies between them, on the grid of
+# ECO_PORT_PITCH_UM from its own place (0.128 um, the pin placer's spacing on M7 here). A slot
+# is free where no other pin on that edge and layer stands closer than the pitch.
+set moved_ports {}
+set port_move_um [setting ECO_PORT_MOVE_UM 0]
+if {$port_move_um > 0} {
+  set pitch [expr {int(round([setting ECO_PORT_PITCH_UM 0.128] * $units))}]
+  set die [$block getDieArea]
+  proc pin_edge {box die} {
+    if {[$box yMax] >= [$die yMax]} {
+      return top
+    } elseif {[$box yMin] <= [$die yMin]} {
+      return bottom
+    } elseif {[$box xMin] <= [$die xMin]} {
+      return left
+    } elseif {[$box xMax] >= [$die xMax]} {
+      return right
+    }
+    return ""
+  }
+  # every pin's centre along its edge, by edge and layer
+  set pin_slots {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set edge [pin_edge $box $die]
+        set along [expr {$edge in {top bottom} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        dict lappend pin_slots "$edge [[$box getTechLayer] getName]" [list $along [$bterm getName]]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [llength [$bterm getBPins]] != 1
+        || [[$bterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [load_iterms $net]
+    set bpin [lindex [$bterm getBPins] 0]
+    set boxes [$bpin getBoxes]
+    if {[llength $loads] != 1 || [llength $boxes] != 1} {
+      continue
+    }
+    set length_um [expr {[wire_length $net] / double($units)}]
+    set box [lindex $boxes 0]
+    set edge [pin_edge $box $die]
+    if {$edge eq "" || $length_um <= $port_move_um} {
+      continue
+    }
+    lassign [iterm_xy [lindex $loads 0]] lx ly
+    set horizontal [expr {$edge in {top bottom}}]
+    set here [expr {$horizontal ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set target [expr {$horizontal ? $lx : $ly}]
+    if {abs($target - $here) <= $port_move_um * $units} {
+      continue
+    }
+    set layer [$box getTechLayer]
+    set others {}
+    foreach slot [dict get $pin_slots "$edge [$layer getName]"] {
+      if {[lindex $slot 1] ne [$bterm getName]} {
+        lappend others [lindex $slot 0]
+      }
+    }
+    set step [expr {$target < $here ? -$pitch : $pitch}]
+    set best ""
+    for {set at [expr {$here + $step}]} {($step < 0 && $at >= $target - $pitch) || ($step > 0 && $at <= $target + $pitch)} {incr at $step} {
+      set free 1
+      foreach other $others {
+        if {abs($other - $at) < $pitch} {
+          set free 0
+          break
+        }
+      }
+      if {$free && ($best eq "" || abs($at - $target) < abs($best - $target))} {
+        set best $at
+      }
+    }
+    if {$best eq ""} {
+      note [format "port %s: %.1f um of wire to %s, no free slot on the way" [$bterm getName] $length_um \
+        [[[lindex $loads 0] getInst] getName]]
+      continue
+    }
+    set shift [expr {$best - $here}]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {$horizontal} {
+      incr x1 $shift
+      incr x2 $shift
+    } else {
+      incr y1 $shift
+      incr y2 $shift
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus $status
+    # the slot is taken for the ports that follow
+    dict lappend pin_slots "$edge [$layer getName]" [list $best [$bterm getName]]
+    # the load is connected again, so that the incremental route takes the net anew
+    move_load [lindex $loads 0] $net
+    dict set moved_ports [$bterm getName] 1
+    note [format "port %s: %.1f um of wire to %s, moved %.3f um along the %s edge on %s" [$bterm getName] \
+      $length_um [[[lindex $loads 0] getInst] getName] [expr {$shift / double($units)}] $edge [$layer getName]]
+  }
+  note "ports moved towards their loads: [dict size $moved_ports]"
+}
+
 # Port nets over the slew limit (ECO_PORT_REPEATERS=1)
 # In run E9 the partitions' scan outputs reached their output ports over 74 to 81 um of wire from
 # a BUFx16f (96 ps at the port at the slow corner), and fabric_clk reached its two tree buffers
@@ -924,6 +1149,9 @@ note "long nets over the slew limit: [dict size $long_nets] with one load, [dict
 if {[setting ECO_PORT_REPEATERS 0]} {
   set port_repeaters 0
   foreach port [get_ports *] {
+    if {[dict exists $moved_ports [get_full_name $port]]} {
+      continue
+    }
     set slew [get_property $port slew_max]
     if {![string is double -strict $slew]} {
       set slew 0.0
@@ -1220,6 +1448,23 @@ proc bigger_master {name} {
   }
   return ""
 }
+# With ECO_SLEW_VT_STEP=1 a driver with no bigger size takes the next faster threshold voltage
+# (R, then L, then SL): u_collect/_15327_, an AO222x2 in R, drove 42.6 um at 81.9 ps after E11
+# (run F17).
+proc faster_master {name} {
+  global db
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
+    return ""
+  }
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set master [$db findMaster "[string range $name 0 end-[string length $from]]$to"]
+      return [expr {$master eq "NULL" ? "" : $master}]
+    }
+  }
+  return ""
+}
+set vt_step [setting ECO_SLEW_VT_STEP 0]
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
@@ -1239,6 +1484,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     set master [bigger_master [[$inst getMaster] getName]]
+    if {($master eq "" || $master eq "NULL") && $vt_step} {
+      set master [faster_master [[$inst getMaster] getName]]
+    }
     if {$master ne "" && $master ne "NULL"} {
       $inst swapMaster $master
       incr count
