@@ -1,0 +1,160 @@
+# Slew ECO on the routed top by threshold-voltage swaps, after the routed ECO's last round
+# After the fourth round (run E12) one pin stood over the 80 ps slew limit at SS, and only just:
+# partition_clock_branch_3_core_clk/A at 80.42 ps, on the partitions' clock trunk, where the
+# branch buffer partition_clock_branch_0_core_clk (BUFx12 in L) drives 182 um of wire to two
+# branch buffers (sign-off run F18). Another round of the routed ECO routes the whole top again.
+# The kit's flavours of a cell (_R, _L, _SL) share its layout but for the implant layers, so a
+# swap leaves every pin and wire in place and needs no new route, only a new GDS.
+#
+# ECO_SWAP_STEP=choose extracts the routed database ECO_SWAP_SOURCE and, up to three times,
+# steps the driver of each pin over ECO_SWAP_SLEW_PS at the slow corner to its next faster
+# flavour. Clock buffers are included; registers and clock gates keep theirs. Setup at the slow
+# corner and hold at both corners are timed before and after with each corner's own derates and
+# scan_en at 0, as in func: the stage fails if a swap leaves either worse than before and below
+# 0. The swaps go to ECO_SWAP_STEM_swaps.txt. Extraction drops the detailed router's patches from
+# the database in memory, so ECO_SWAP_STEP=apply swaps them in the routed database in a session
+# of its own and writes ECO_SWAP_STEM.odb.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_reports.tcl]
+set source $::env(ECO_SWAP_SOURCE)
+set stem $::env(ECO_SWAP_STEM)
+set step $::env(ECO_SWAP_STEP)
+set swap_file $::env(RESULTS_DIR)/${stem}_swaps.txt
+read_db $::env(RESULTS_DIR)/$source.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+if {$step eq "apply"} {
+  set swaps [open $swap_file]
+  set count 0
+  while {[gets $swaps line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco_slew_swap: no instance $name or cell $master_name"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $swaps
+  puts "eco_slew_swap: $count cells swapped"
+  write_db $::env(RESULTS_DIR)/$stem.odb
+  file copy -force $::env(RESULTS_DIR)/$source.sdc $::env(RESULTS_DIR)/$stem.sdc
+} elseif {$step ne "choose"} {
+  error "eco_slew_swap: unknown step $step"
+} else {
+  set limit_ps [expr {[info exists ::env(ECO_SWAP_SLEW_PS)] ? $::env(ECO_SWAP_SLEW_PS) : 78.0}]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$stem.spef
+  write_spef $spef
+  read_routed_timing $spef
+  source $::env(DERATE_TCL)
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+  }
+
+  proc corner_derates {corner} {
+    global ocv ageing fast_early
+    if {$corner eq "slow"} {
+      set_timing_derate -late -cell_delay [expr {(1 + $ocv) * (1 + $ageing)}]
+      set_timing_derate -early -cell_delay [expr {1 - $ocv}]
+    } else {
+      set_timing_derate -late -cell_delay [expr {1 + $ocv}]
+      set_timing_derate -early -cell_delay [expr {(1 - $ocv) * (1 - $fast_early)}]
+    }
+  }
+  # worst slack in ps of a check at a corner with its own derates
+  proc worst {corner check} {
+    corner_derates $corner
+    set ends [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      error "eco_slew_swap: no $check path at the $corner corner"
+    }
+    return [get_property [lindex $ends 0] slack]
+  }
+  proc figures {} {
+    return [list [worst slow max] [worst slow min] [worst fast min]]
+  }
+  proc slew_pins {limit_ps} {
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit_ps} {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+  proc faster_master {name} {
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
+      return ""
+    }
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+      if {[string match *$from $name]} {
+        set master [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
+        return [expr {$master eq "NULL" ? "" : $master}]
+      }
+    }
+    return ""
+  }
+
+  set report [open $::env(REPORTS_DIR)/${stem}_swap.rpt w]
+  proc note {text} {
+    global report
+    puts "eco_slew_swap: $text"
+    puts $report $text
+  }
+  set before [figures]
+  set pins [slew_pins $limit_ps]
+  note [format "before: setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast), %d pins over %s ps" \
+    {*}$before [llength $pins] $limit_ps]
+  set swap_list {}
+  for {set round 1} {$round <= 3 && [llength $pins]} {incr round} {
+    set drivers {}
+    foreach pin $pins {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+      }
+    }
+    set count 0
+    dict for {name pin_name} $drivers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set from [[$inst getMaster] getName]
+      set master [faster_master $from]
+      if {$master eq ""} {
+        note "round $round: $name ($from) drives $pin_name, no faster flavour"
+        continue
+      }
+      $inst swapMaster $master
+      dict set swap_list $name [$master getName]
+      incr count
+      note "round $round: $name $from to [$master getName], for $pin_name"
+    }
+    set pins [slew_pins $limit_ps]
+    if {$count == 0} {
+      break
+    }
+  }
+  set after [figures]
+  note [format "after: setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast), %d pins over %s ps, %d cells swapped" \
+    {*}$after [llength $pins] $limit_ps [dict size $swap_list]]
+  close $report
+  foreach label {setup_slow hold_slow hold_fast} was $before now $after {
+    if {$now < 0 && $now < $was} {
+      error [format "eco_slew_swap: the swaps take %s from %.1f ps to %.1f ps" $label $was $now]
+    }
+  }
+  set swaps [open $swap_file w]
+  dict for {name master} $swap_list {
+    puts $swaps [list $name $master]
+  }
+  close $swaps
+}
