@@ -58,10 +58,11 @@ INPUTS_mezdra_das_grt          = $(INPUTS_das_head_grt)
 INPUTS_mezdra_das_route        = $(INPUTS_das_head_route)
 INPUTS_mezdra_das_eco          = $(INPUTS_das_head_eco)
 INPUTS_mezdra_das_eco_route    = flow/tcl/eco_extract.tcl flow/tcl/eco_route.tcl flow/tcl/route_detail.tcl \
+                                 flow/tcl/timing_helpers.tcl \
                                  flow/tcl/route_detail_eco.tcl \
                                  flow/tcl/eco_balance.tcl \
                                  flow/tcl/cts_partitions.tcl flow/tcl/stage_reports.tcl scripts/clock_layers.tcl
-INPUTS_mezdra_das_eco_swap      = flow/tcl/eco_slew_swap.tcl flow/tcl/stage_reports.tcl
+INPUTS_mezdra_das_eco_swap      = flow/tcl/eco_slew_swap.tcl flow/tcl/stage_reports.tcl flow/tcl/timing_helpers.tcl
 INPUTS_mezdra_das_clock_layers = $(INPUTS_das_head_clock_layers)
 INPUTS_mezdra_das_final        = $(INPUTS_das_head_final) flow/tcl/finish_eco_route.tcl
 
@@ -217,32 +218,18 @@ ECO_ROUTE_CORES_4 := 12
 .PHONY: eco-route-mezdra_das
 eco-route-mezdra_das: $(TOP)/5_7_eco_route.odb
 
-$(TOP)/5_4_eco_route.odb: $(TOP)/5_3_eco.odb $(TOP)/eco_route.inputs
-	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_4_eco_extract)
-	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_4_eco_grt) $(ECO_ROUTE_SETTINGS)
-	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_4_eco_route) \
-		ROUTE_SOURCE=5_4_eco_grt ROUTE_RESULT=5_4_eco_route NUM_CORES=$(ECO_ROUTE_CORES)
-
-$(TOP)/5_5_eco_route.odb: $(TOP)/5_4_eco_route.odb $(TOP)/eco_route.inputs
-	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_5_eco_extract) ECO_SOURCE=5_4_eco_route ECO_STEM=5_5
-	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_5_eco_grt) ECO_SOURCE=5_4_eco_route ECO_STEM=5_5 \
-		$(ECO_ROUTE_SETTINGS_2)
-	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_5_eco_route) \
-		ROUTE_SOURCE=5_5_eco_grt ROUTE_RESULT=5_5_eco_route NUM_CORES=$(ECO_ROUTE_CORES_2)
-
-$(TOP)/5_6_eco_route.odb: $(TOP)/5_5_eco_route.odb $(TOP)/eco_route.inputs
-	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_6_eco_extract) ECO_SOURCE=5_5_eco_route ECO_STEM=5_6
-	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_6_eco_grt) ECO_SOURCE=5_5_eco_route ECO_STEM=5_6 \
-		$(ECO_ROUTE_SETTINGS_3)
-	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_6_eco_route) \
-		ROUTE_SOURCE=5_6_eco_grt ROUTE_RESULT=5_6_eco_route NUM_CORES=$(ECO_ROUTE_CORES_3)
-
-$(TOP)/5_7_eco_route.odb: $(TOP)/5_6_eco_route.odb $(TOP)/eco_route.inputs
-	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_7_eco_extract) ECO_SOURCE=5_6_eco_route ECO_STEM=5_7
-	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,5_7_eco_grt) ECO_SOURCE=5_6_eco_route ECO_STEM=5_7 \
-		$(ECO_ROUTE_SETTINGS_4)
-	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_7_eco_route) \
-		ROUTE_SOURCE=5_7_eco_grt ROUTE_RESULT=5_7_eco_route NUM_CORES=$(ECO_ROUTE_CORES_4)
+# One round: its stem, the database it starts from, its settings and its detailed route's threads
+define eco_round
+$(TOP)/$(1)_eco_route.odb: $(TOP)/$(2).odb $(TOP)/eco_route.inputs
+	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,$(1)_eco_extract) ECO_SOURCE=$(2) ECO_STEM=$(1)
+	$(call stage,mezdra_das,flow/tcl/eco_route.tcl,$(1)_eco_grt) ECO_SOURCE=$(2) ECO_STEM=$(1) $(3)
+	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,$(1)_eco_route) \
+		ROUTE_SOURCE=$(1)_eco_grt ROUTE_RESULT=$(1)_eco_route NUM_CORES=$(4)
+endef
+$(eval $(call eco_round,5_4,5_3_eco,$(ECO_ROUTE_SETTINGS),$(ECO_ROUTE_CORES)))
+$(eval $(call eco_round,5_5,5_4_eco_route,$(ECO_ROUTE_SETTINGS_2),$(ECO_ROUTE_CORES_2)))
+$(eval $(call eco_round,5_6,5_5_eco_route,$(ECO_ROUTE_SETTINGS_3),$(ECO_ROUTE_CORES_3)))
+$(eval $(call eco_round,5_7,5_6_eco_route,$(ECO_ROUTE_SETTINGS_4),$(ECO_ROUTE_CORES_4)))
 
 $(TOP)/5_8_eco_swap.odb: $(TOP)/5_7_eco_route.odb $(TOP)/eco_swap.inputs
 	$(call stage,mezdra_das,flow/tcl/eco_slew_swap.tcl,5_8_eco_swap) ECO_SWAP_SOURCE=5_7_eco_route \

@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] .. flow tcl stage_reports.tcl]
+source [file join [file dirname [info script]] .. flow tcl timing_helpers.tcl]
 set stem [file rootname $::env(CHECK_DB)]
 read_db $::env(CHECK_DB)
 read_routed_timing $stem.spef
@@ -14,17 +15,6 @@ source $::env(DERATE_TCL)
 set scan_enable [get_ports -quiet scan_en]
 if {[llength $scan_enable]} {
   set_case_analysis 0 $scan_enable
-}
-
-proc corner_derates {corner} {
-  global ocv ageing fast_early
-  if {$corner eq "slow"} {
-    set_timing_derate -late -cell_delay [expr {(1 + $ocv) * (1 + $ageing)}]
-    set_timing_derate -early -cell_delay [expr {1 - $ocv}]
-  } else {
-    set_timing_derate -late -cell_delay [expr {1 + $ocv}]
-    set_timing_derate -early -cell_delay [expr {(1 - $ocv) * (1 - $fast_early)}]
-  }
 }
 
 proc misses {corner check} {

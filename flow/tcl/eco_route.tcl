@@ -315,17 +315,8 @@ proc point_at {points at} {
   return [lrange [lindex $points end] 0 1]
 }
 
-# Pins over the slew limit at the slow corner, from the design-rule report
-proc slew_violators {limit_ps} {
-  set pins {}
-  foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $limit_ps} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
+# Pins over the slew limit at the slow corner (slew_violators)
+source [file join [file dirname [info script]] timing_helpers.tcl]
 
 summary "before"
 

@@ -18,6 +18,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] stage_reports.tcl]
+source [file join [file dirname [info script]] timing_helpers.tcl]
 set source $::env(ECO_SWAP_SOURCE)
 set stem $::env(ECO_SWAP_STEM)
 set step $::env(ECO_SWAP_STEP)
@@ -58,16 +59,6 @@ if {$step eq "apply"} {
     set_case_analysis 0 $scan_enable
   }
 
-  proc corner_derates {corner} {
-    global ocv ageing fast_early
-    if {$corner eq "slow"} {
-      set_timing_derate -late -cell_delay [expr {(1 + $ocv) * (1 + $ageing)}]
-      set_timing_derate -early -cell_delay [expr {1 - $ocv}]
-    } else {
-      set_timing_derate -late -cell_delay [expr {1 + $ocv}]
-      set_timing_derate -early -cell_delay [expr {(1 - $ocv) * (1 - $fast_early)}]
-    }
-  }
   # worst slack in ps of a check at a corner with its own derates
   proc worst {corner check} {
     corner_derates $corner
@@ -79,16 +70,6 @@ if {$step eq "apply"} {
   }
   proc figures {} {
     return [list [worst slow max] [worst slow min] [worst fast min]]
-  }
-  proc slew_pins {limit_ps} {
-    set pins {}
-    foreach pin [get_pins -hierarchical *] {
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $limit_ps} {
-        lappend pins $pin
-      }
-    }
-    return $pins
   }
   proc faster_master {name} {
     if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
@@ -110,7 +91,7 @@ if {$step eq "apply"} {
     puts $report $text
   }
   set before [figures]
-  set pins [slew_pins $limit_ps]
+  set pins [slew_violators $limit_ps]
   note [format "before: setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast), %d pins over %s ps" \
     {*}$before [llength $pins] $limit_ps]
   set swap_list {}
@@ -138,7 +119,7 @@ if {$step eq "apply"} {
       incr count
       note "round $round: $name $from to [$master getName], for $pin_name"
     }
-    set pins [slew_pins $limit_ps]
+    set pins [slew_violators $limit_ps]
     if {$count == 0} {
       break
     }
