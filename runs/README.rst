@@ -886,3 +886,58 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - 545bc26, E11's database
      - ``e10_top_routed_eco.rst``
+   * - E12
+     - mezdra_das
+     - a fourth round of the routed ECO on E11: the bypass weighed at each corner's own delay, split nets' drivers sized, faster threshold voltages where no bigger size exists, the test inputs moved along the north edge; detailed route (0 violations), final database and GDS
+     - none (own derates)
+     -
+     - none at SS or FF with own derates
+     - 0
+     - 0
+     -
+     - 9d2e700, E11's database
+     - ``e12_top_round4_signoff.rst``
+   * - F18
+     - mezdra_das
+     - sign-off run of E12, whole, stopped in DRC after 49 minutes: slack passes every item (fails only on its stale pending row), electrical open on 1 pin (80.42 ps at SS), 24 checks pass, mutants among them; not recorded
+     - met
+     -
+     - +8.5 (SS), +5.5 (FF)
+     -
+     - stopped
+     -
+     - 9d2e700, E12's database
+     - ``e12_top_round4_signoff.rst``
+   * - E12s
+     - mezdra_das
+     - E12 with two threshold-voltage swaps for slew (``eco_slew_swap.tcl``), final database and GDS; the top since sign-off run F19
+     - +2.2 (own derates, flow's extraction)
+     -
+     - +8.4 (SS), +5.7 (FF)
+     - 0
+     - 0
+     -
+     - 1a15c71, E12's database
+     - ``e12_top_round4_signoff.rst``
+   * - F19
+     - mezdra_das
+     - whole sign-off run of E12s: SIGNOFF PASS mezdra_das, 29 checks passed (DRC on 312 windows of 1,560, mutants 28 of 30 and 20 of 20 with the two known survivors)
+     - +2.1
+     -
+     - +8.5 (SS), +5.5 (FF)
+     -
+     - 0 (DRC on 312 windows)
+     - 11,206 of cells (F19)
+     - b9b0f2d, E12s's database
+     - ``e12_top_round4_signoff.rst``
+   * - X7
+     - both
+     - flat timing of E12s with C2's partition at three corners: setup -12.2 ps at SS on 27 port-slice endpoints; no hold miss
+     - -12.2
+     -
+     - +9.5 (SS), +13.8 (TT), +5.5 (FF)
+     -
+     -
+     -
+     - b9b0f2d, E12s's database
+     - ``e12_top_round4_signoff.rst``

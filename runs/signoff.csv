@@ -23,17 +23,17 @@ mezdra_das,bench_idle_start_ns,5267
 mezdra_das,bench_lanes,4
 mezdra_das,bench_load_end_ns,4654
 mezdra_das,bench_load_start_ns,1862
-mezdra_das,cell_area_um2,11203.7
+mezdra_das,cell_area_um2,11206.1
 mezdra_das,core_area_um2,147733
 mezdra_das,cycles_per_query_at_8_lanes,32
 mezdra_das,die_area_um2,151200
 mezdra_das,excepted_endpoints,1532
 mezdra_das,exceptions,9
-mezdra_das,hold_slack_ns,-0.001501
+mezdra_das,hold_slack_ns,0.005478
 mezdra_das,max_delays_ns,13.409
 mezdra_das,period_ns,0.909
-mezdra_das,power_mw,458.414
-mezdra_das,setup_slack_ns,0.001105
+mezdra_das,power_mw,458.421
+mezdra_das,setup_slack_ns,0.002142
 mezdra_das,synth_cells,46465
 mezdra_das,timed_endpoints,60682
-mezdra_das,wire_length_um,726670
+mezdra_das,wire_length_um,726285
