@@ -930,6 +930,17 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 11,206 of cells (F19)
      - b9b0f2d, E12s's database
      - ``e12_top_round4_signoff.rst``
+   * - F19b
+     - mezdra_das
+     - sign-off DRC of E12s's GDS on a second draw of 312 windows (``--seed 2``): passes
+     -
+     -
+     -
+     -
+     - 0 (DRC on 312 windows)
+     -
+     - 2f0b611, E12s's GDS
+     - ``e12_top_round4_signoff.rst``
    * - X7
      - both
      - flat timing of E12s with C2's partition at three corners: setup -12.2 ps at SS on 27 port-slice endpoints; no hold miss

@@ -115,6 +115,8 @@ Figures from its report:
 
 ``runs/signoff.csv`` holds its recorded figures. ``runs/mezdra_das_route.png`` is E12's final database (``image.tcl`` with ``IMAGE_SOURCE=6_final``); E12s differs from it only in the flavour of two cells. The test inputs' pins now stand beside the middle channel's mouth.
 
+A second draw of DRC windows, run F19b (``signoff run signoff/mezdra_das.toml --only drc --seed 2 -j 10 --out build/signoff/mezdra_das_drc_seed2``, at commit 2f0b611 on the same GDS, 71 minutes), passes too. Its 218,734 markers lie in the same 16 rules that stock blocks break. How far its 312 windows overlap F19's was not read.
+
 Flat timing: X6 on E12, X7 on E12s
 ----------------------------------
 
