@@ -92,7 +92,7 @@ Clocks
      - 229.0 ps
      - 132.3 ps
 
-Each figure is the mean clock arrival at that clock's port registers from its pin, in the top's sign-off run F19 on the routed top of run E12s. At the typical corner they are 423.5 ps and 165.6 ps. The core clock's port registers lie within 42.4 ps of their mean at the slow corner, and the fabric clock's within 9.0 ps. Inside one partition, the mean clock arrival at its port registers from its own clock pin is 351 ps at the slow corner, 249 ps at the typical and 196 ps at the fast one (the partition's sign-off run, run F4); the top's tree comes on top of that. Port delays are counted from the mean clock arrival at the port registers, and sign-off holds the port registers of one interface within 45.5 ps (5% of the period) of that mean, so the chip balances its clock to the block against the published figure. The specification aims at 30 ps, which the routed top misses at the core clock (42.4 ps at the slow corner, 34.4 ps at the typical and 31.0 ps at the fast one, run F19).
+Each figure is the mean clock arrival from the clock's pin over the top's own registers of that clock, in the top's sign-off run F19 on the routed top of run E12s. The partitions' registers, which sign-off sees through their timing views, are not among them; flat timing of both levels counts its port delays from the same figures (run X8). At the typical corner they are 423.5 ps and 165.6 ps. The core clock's port registers lie within 42.4 ps of their mean at the slow corner, and the fabric clock's within 9.0 ps. Inside one partition, the mean clock arrival over its registers from its own clock pin is 351 ps at the slow corner, 249 ps at the typical and 196 ps at the fast one (the partition's sign-off run, run F4); the top's tree comes on top of that. Port delays are counted from that mean clock arrival, and sign-off holds the port registers of one interface within 45.5 ps (5% of the period) of that mean, so the chip balances its clock to the block against the published figure. The specification aims at 30 ps, which the routed top misses at the core clock (42.4 ps at the slow corner, 34.4 ps at the typical and 31.0 ps at the fast one, run F19).
 
 Resets
 ------

@@ -430,7 +430,7 @@ At two-track spacing a 56 um edge holds ``56 / 0.096 = 583`` slots on M4 and ``5
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays at both levels are counted from the mean clock arrival at the port registers, so the clock tree's latency cancels. An AXI output has ``909 - 500 - 27 = 382`` ps after the external delay and the setup uncertainty. Clock-to-Q takes about 130 ps and 110 um of buffered wire from the spine to the south edge about 140 ps, which leaves about 110 ps of margin. The stream and AHB ports are closer to their registers and have more room (472 ps on the west inputs, 517 ps on the east outputs, 1,175 ps on AHB).
+Port delays at both levels are counted from the mean clock arrival over the level's own registers, so the clock tree's latency cancels. At the top the partitions' registers are not among them, since sign-off sees the partitions through their timing views. An AXI output has ``909 - 500 - 27 = 382`` ps after the external delay and the setup uncertainty. Clock-to-Q takes about 130 ps and 110 um of buffered wire from the spine to the south edge about 140 ps, which leaves about 110 ps of margin. The stream and AHB ports are closer to their registers and have more room (472 ps on the west inputs, 517 ps on the east outputs, 1,175 ps on AHB).
 
 After the top's clock tree (run T2), inputs of the stream and AXI ports reached clock-gate enables of the receiving units in the same cycle (``s_axis_tvalid`` in ``das_sample_in``, ``m_axi_arready`` in ``das_miss_arb``, ``m_axi_rvalid`` in ``das_fill_route``), and ``m_axis_tready`` reached about 250 result registers of ``das_collect``. Before repair these paths missed by 70 to 460 ps at the slow corner. A clock gate is clocked ahead of its registers, and the early capture clock loses about 18% of the tree's latency to the ageing derate, so these ports must meet registers within one or two gates. Each of the four interfaces therefore has a register slice (``das_skid``) between the port and its unit. Ready, valid and payload leave the slice from flops. An incoming valid or payload reaches only flop data inputs, because the spare entry loads on every stalled cycle with ready high and the output register on every cycle in which it is empty or taken. At the AXI read address interface the port's ready drives the load enables through one or two gates. A slice keeps the full rate of one transfer a cycle and adds one core cycle of latency to its interface.
 

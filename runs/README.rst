@@ -952,3 +952,25 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      - b9b0f2d, E12s's database
      - ``e12_top_round4_signoff.rst``
+   * - X8
+     - both
+     - flat timing of E12s with C2's partition at three corners, the port delays counted from the top's own registers as at sign-off: no setup or hold miss
+     - +2.1
+     -
+     - +8.5 (SS), +13.8 (TT), +5.5 (FF)
+     -
+     -
+     -
+     - the commit of ``x8_flat_timing.rst``, E12s's database
+     - ``x8_flat_timing.rst``
+   * - K1
+     - das_head
+     - ``make signoff`` from a clean checkout: the partition to GDS and views, and its whole sign-off run (``-j 6``): SIGNOFF PASS das_head, 27 checks; the top not finished
+     - +13.1
+     -
+     - +10.1 (FF)
+     -
+     - 0 (DRC on 36 windows)
+     - 6,372.5 of cells
+     - 55d607b (partition); 4684dba (top, running)
+     - ``k1_make_signoff.rst``

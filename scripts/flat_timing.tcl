@@ -1,7 +1,8 @@
 # Flat timing across the hierarchy, one corner a session
 # The top's final netlist and the partition's final netlist are linked into one design, the top's
 # parasitics are read for the top and the partition's for each of its eight copies (read_spef
-# -path), and the top's constraints are read with the clocks propagated. The partitions' timing
+# -path), and the top's constraints are read with the clocks propagated, their port delays counted
+# from the mean clock arrival at the top's own registers, as at sign-off. The partitions' timing
 # views play no part, so every path between a partition and the top is timed through both
 # levels' own cells and wires. Run by the flow's stage machinery with the top's settings:
 #   FLAT_CORNER     slow, typical or fast
@@ -56,8 +57,67 @@ proc read_parasitics {top_results head_results heads} {
 }
 read_parasitics $top_results $head_results $heads
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+
+# Port budgets count from the mean clock arrival at the top's own registers, as at sign-off,
+# where the partitions are timing views and their registers take no part in the mean. Linked
+# flat, the SDC's at_mean_arrival would average over the partitions' registers too, about
+# 70 ps later than the top's at the slow corner (run X7), and move every port's budget with
+# them. A copy of the SDC reads flat_port_reference in its place: the rising-edge registers
+# of the clock outside the partition copies, clock gates aside, their mean arrival midway
+# between early and late, and the register nearest it as the reference pin.
+proc flat_port_reference {clock} {
+  set pins {}
+  set total 0.0
+  foreach pin [get_pins -quiet [all_registers -clock $clock -rise_clock $clock -edge_triggered \
+      -clock_pins]] {
+    set name [get_full_name $pin]
+    if {[string match u_head_*/* $name]} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "flat_timing: no clock arrival at $name ('$early', '$late')"
+    }
+    set time [expr {($early + $late) / 2.0}]
+    lappend pins [list $name $time]
+    set total [expr {$total + $time}]
+  }
+  if {![llength $pins]} {
+    error "flat_timing: $clock reaches no register of the top"
+  }
+  set mean [expr {$total / [llength $pins]}]
+  set best ""
+  foreach entry [lsort -index 0 $pins] {
+    lassign $entry name time
+    if {$best eq "" || abs($time - $mean) < $best_off} {
+      set best $name
+      set best_off [expr {abs($time - $mean)}]
+    }
+  }
+  puts [format "flat_timing: %s port reference: mean arrival %.1f ps over %d top registers, %s at %+.1f ps from it" \
+    $clock $mean [llength $pins] $best [expr {[lindex [lsearch -exact -inline -index 0 $pins $best] 1] - $mean}]]
+  set ::flat_port_mean($clock) $mean
+  return [list -clock $clock -reference_pin [get_pins $best]]
+}
+set source [open $::env(SDC_FILE)]
+set constraints [read $source]
+close $source
+set references [regsub -all {\[at_mean_arrival (\w+)\]} $constraints {[flat_port_reference \1]} constraints]
+if {$references == 0} {
+  error "flat_timing: the SDC calls no at_mean_arrival, so the port reference can't be set"
+}
+set flat_sdc $::env(OBJECTS_DIR)/flat_timing_$corner.sdc
+file mkdir [file dirname $flat_sdc]
+set copy [open $flat_sdc w]
+puts $copy $constraints
+close $copy
+read_sdc $flat_sdc
 read_parasitics $top_results $head_results $heads
+# the mean over every register of each clock, the partitions' among them, for comparison
+foreach clock [array names ::flat_port_mean] {
+  puts [format "flat_timing: %s mean arrival over all registers, the partitions' among them: %.1f ps" \
+    $clock [mean_clock_arrival $clock]]
+}
 
 # Every net of every copy must carry parasitics.
 set report_file $::env(REPORTS_DIR)/flat_timing_$corner.rpt

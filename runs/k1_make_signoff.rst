@@ -1,0 +1,107 @@
+Run K1: ``make signoff`` from a clean checkout
+==============================================
+
+What is run
+-----------
+
+``make signoff`` builds both levels from the committed files to GDS. The top is built with the routed partition's views. The target then runs ``signoff run`` at each level and ``make own-checks``. K1 runs it in a fresh clone with its own, empty build folder. The clone lies outside the project's working copy, so sign-off's ``lock`` check reports that there is no locked copy to compare with (N/A). Every other check runs as in the working copy.
+
+Time line
+---------
+
+All times are UTC on 2026-12-26, from the clone's own time log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Commit of the clone
+     - Event
+   * - 13:18
+     - 55d607b
+     - ``make signoff`` started at the lowest priority (``nice -n 19``), beside E12, F18 and F19
+   * - 15:47, 15:51
+     - 55d607b
+     - the partition's final GDS, then its LEF abstract and its three timing views
+   * - 16:33
+     - 55d607b
+     - stopped during the top's placement, to take the top's fourth round and swaps
+   * - 16:36
+     - b9b0f2d
+     - started again. Make skipped the partition's stages, whose input files had not changed, and placed the top again
+   * - 17:24, 17:37, 18:34
+     - b9b0f2d
+     - the top's placement, clock tree and global route; the detailed route then began
+   * - about 18:40
+     - b9b0f2d
+     - the end of the working session stopped every run, the detailed route among them
+   * - 19:11
+     - 4684dba
+     - started again at normal priority. The commits since b9b0f2d change only the routed ECO's stages, the swap stage, their shared helpers and the docs. None of those stages had been built. Make skipped every finished stage and began the top's detailed route again from its global-route database.
+
+From 55d607b to 4684dba the partition's stages and the top's stages up to its detailed route have the same input files.
+
+The partition's sign-off on K1's partition
+-------------------------------------------
+
+The partition was finished before the top, so its sign-off run was started from the clone's build at 19:12, beside the top's detailed route. It ran ``signoff run signoff/das_head.toml -j 6 --out build/signoff/das_head_k1``, a whole run, and took 29 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS das_head: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K1's partition
+     - C2 (figures on record in ``runs/signoff.csv``, and F4)
+   * - setup, func, SS
+     - +13.1 ps (``fill_data[116]`` to its edge register)
+     - +5.76 ps
+   * - hold, func, FF
+     - +10.1 ps
+     - +10.1 ps
+   * - worst slew, SS
+     - 78.8 ps, 0 pins over 80 ps
+     - inside the limit
+   * - clock pins, TT
+     - 29.4 ps
+     -
+   * - port registers from their mean, SS
+     - 36.3 ps of 45.5 ps (mean 351.9 ps)
+     - 35.8 ps (F4)
+   * - IR drop
+     - 0.83% VDD, 1.35% VSS
+     - 0.83%, 1.35% (F4)
+   * - power, TT, workload
+     - 55.1 mW
+     - 55.1 mW
+   * - wire length
+     - 229,408 um
+     - 229,301 um
+   * - mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - DRC
+     - clean on 36 of 144 windows (14,308 markers in 14 rules that stock blocks break too)
+     - clean
+   * - LVS
+     - clean, 0 of 48,809 nets open
+     - clean
+
+The partition's detailed route ended with 0 violations, after 10,531, 1,414, 935, 27, 7 and 7 (C2: 10,570, 1,427, 1,063, 28, 6 and 6). Its clock trunk has 156.0 um of 4,957.1 um (3.1%) on M2 to M4, so ``clock-trunk-layers-das_head`` fails on it as on C2 (3.4%).
+
+``make signoff`` runs this sign-off again once the top is built. The record of the whole target follows when it ends.
+
+State
+-----
+
+When this record was written, the top's detailed route of K1 was running. It still needs:
+
+- the threshold-voltage ECO;
+- four rounds of the routed ECO, 75 to 100 minutes each at 12 to 14 threads;
+- the swaps, the final stage and the GDS;
+- the two sign-off runs and the own checks.
+
+The top that K1 builds is not E12s, since its partition is not C2, and it needs its own verdict.
