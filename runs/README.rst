@@ -961,8 +961,19 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      -
      -
      -
-     - the commit of ``x8_flat_timing.rst``, E12s's database
+     - e9d3ce7, E12s's database
      - ``x8_flat_timing.rst``
+   * - G5
+     - das_head
+     - K1's partition in scratch sessions: its low trunk wire lies in the northern quarter under the 478 port pins; M5 and M6 adjustments of 0.10 halve the low guide; the trunk guides lifted onto M5-M6 (``lift_trunk_guides.tcl``) pass the layer report at global route; their detailed route had not ended
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 4684dba, K1's databases
+     - ``g5_partition_trunk_guides.rst``
    * - K1
      - das_head
      - ``make signoff`` from a clean checkout: the partition to GDS and views, and its whole sign-off run (``-j 6``): SIGNOFF PASS das_head, 27 checks; the top not finished

@@ -4,7 +4,7 @@ Run X8: flat timing of E12s with the ports counted from the top's registers
 What was run
 ------------
 
-``make flat-timing``'s three corner sessions of ``scripts/flat_timing.tcl``, on E12s's final netlist and parasitics with C2's partition, one thread each, beside other runs. The script is the one of the commit that adds this record; only its header comment was edited after the runs. The databases are the ones of run X7.
+``make flat-timing``'s three corner sessions of ``scripts/flat_timing.tcl``, on E12s's final netlist and parasitics with C2's partition, one thread each, beside other runs. The script is the one of commit e9d3ce7, which adds this record; only its header comment was edited after the runs. The databases are the ones of run X7.
 
 What changed in the script
 --------------------------
