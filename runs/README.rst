@@ -965,7 +965,7 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - ``x8_flat_timing.rst``
    * - G5
      - das_head
-     - K1's partition in scratch sessions: its low trunk wire lies in the northern quarter under the 478 port pins; M5 and M6 adjustments of 0.10 halve the low guide; the trunk guides lifted onto M5-M6 (``lift_trunk_guides.tcl``) pass the layer report at global route; their detailed route had not ended
+     - K1's partition in scratch sessions: its low trunk wire lies in the northern quarter under the 478 port pins; M5 and M6 adjustments of 0.10 halve the low guide; the trunk guides lifted onto M5-M6 (``lift_trunk_guides.tcl``) pass the layer report at global route; routed with 0 violations, they leave 62.3 um (1.25%) below M5 against 156.0 um (3.1%), so the report still fails
      -
      -
      -

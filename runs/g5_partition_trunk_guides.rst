@@ -45,10 +45,47 @@ Guides lifted
 
 ``flow/tcl/lift_trunk_guides.tcl`` takes every wire guide of a trunk net below M5 that spans more than one gcell. It puts the guide on the lowest trunk layer of the same direction: M6 for M2 and M4, M5 for M3. At each end it leaves a stack of one-gcell guides from the old layer up to the new one. On K1's global-route database it lifted 47 guides, 123.1 um. The clock layer report on the result then passes: all trunk guide lies on M5-M6. The committed file was run again on the same database and gave the same count and length. The step is not part of the build: no stage calls it yet.
 
-The detailed route of the lifted database runs with the flow's ``route_detail.tcl`` at 3 threads, beside K1's top. It began at 20:15 on 2026-12-26. Its first pass ended with 10,661 violations, where K1's partition had 10,531 and C2 10,570. When this record was written, it had not ended. So it is not known yet whether the detailed route keeps the trunk on M5-M6 and ends clean.
+The detailed route of the lifted database ran with the flow's ``route_detail.tcl`` at 3 threads, beside K1's top, from 20:15 to 00:11 on 2026-12-26. Its passes went 10,661, 1,489, 971, 32, 6, 6 and 0 violations (K1's partition: 10,531, 1,414, 935, 27, 7, 7 and 0), and the stage passed its antenna check. The clock layer report on the routed database:
+
+.. code-block:: text
+
+   Clock trunk wire of das_head, 216 nets, from the detailed route (um)
+   Layer       Trunk  Pin access  Assigned
+   M2           2.13       51.17  no
+   M3          12.68      135.19  no
+   M4          47.51      137.92  no
+   M5        2465.05      100.72  yes
+   M6        2439.65       37.10  yes
+   clock_layers: FAIL, trunk wire on M2, M3, M4, outside M5-M6
+
+The low trunk wire falls from 156.0 um (3.1%) to 62.3 um (1.25%), but it is not gone. The scratch listing finds 83 segments, none longer than 5.5 um. 26.7 um of them lie in the northern band. None of them follows a lifted guide, so the detailed router lays these short pieces itself, beside the guides' ends and the via stacks.
+
+The stage's own timing summary, with both corners in one session as in every flow stage, against K1's partition at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K1, 5_2_route
+     - G5, 5_2_route
+   * - setup WNS, slow
+     - -13.6 ps
+     - -13.6 ps
+   * - setup TNS, slow
+     - -28.8 ps (7 endpoints)
+     - -31.2 ps (8 endpoints)
+   * - hold WNS, slow
+     - +18.6 ps
+     - +12.5 ps
+   * - hold WNS, fast
+     - +6.3 ps
+     - +3.8 ps
+
+The partition's ECO stage follows this stage in the chain and repairs the setup misses, and sign-off judges its result. G5 ran neither.
 
 What G5 does not show
 ---------------------
 
 * The top's trunk: there, G4 found the M6 stripe pairs filling whole gcell rows in the spine. Lifting an M4 guide onto M6 in such a row leaves the detailed router no track there, so the lift alone is not expected to serve the top. That was not tried.
-* Timing: a trunk on M5-M6 changes the partition's insertion delay, and with it the views and the top's tree. No timing was read in G5.
+* Sign-off timing: a trunk on M5-M6 changes the partition's insertion delay, and with it the views and the top's tree. Only the stage's own figures above were read.
+* A way to the last 62 um: the detailed router's short pieces were not traced further.

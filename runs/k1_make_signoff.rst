@@ -39,6 +39,19 @@ All times are UTC on 2026-12-26, from the clone's own time log.
      - 4684dba
      - started again at normal priority. The commits since b9b0f2d change only the routed ECO's stages, the swap stage, their shared helpers and the docs. None of those stages had been built. Make skipped every finished stage and began the top's detailed route again from its global-route database.
 
+   * - 20:48
+     - 4684dba
+     - the top's detailed route ended with 0 violations
+   * - 20:58
+     - 4684dba
+     - the threshold-voltage ECO
+   * - 22:25, 23:43
+     - 4684dba
+     - the first and second rounds of the routed ECO, each with 0 violations after its detailed route
+   * - 23:54
+     - 4684dba
+     - the third round's global route; its detailed route then began
+
 From 55d607b to 4684dba the partition's stages and the top's stages up to its detailed route have the same input files.
 
 The partition's sign-off on K1's partition
@@ -97,11 +110,25 @@ The partition's detailed route ended with 0 violations, after 10,531, 1,414, 935
 State
 -----
 
-When this record was written, the top's detailed route of K1 was running. It still needs:
+When this record was written, at 00:20 on 2026-12-27, the third round's detailed route was running. The target still needs:
 
-- the threshold-voltage ECO;
-- four rounds of the routed ECO, 75 to 100 minutes each at 12 to 14 threads;
+- the third and fourth rounds of the routed ECO, about 80 minutes each here;
 - the swaps, the final stage and the GDS;
 - the two sign-off runs and the own checks.
 
-The top that K1 builds is not E12s, since its partition is not C2, and it needs its own verdict.
+The stages' own timing figures, with both corners in one session as in every flow stage (the fast corner's hold then reads worse than sign-off's), after each round's detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - K1: setup WNS SS, hold WNS SS, hold WNS FF
+     - E10 to E12 at the same round
+   * - first (5_4)
+     - -20.5, +0.1, -13.9 ps
+     - -45.5, -73.3, -53.2 ps
+   * - second (5_5)
+     - -18.9, -11.8, -22.5 ps
+     - -50.2, -11.9, -27.8 ps
+
+The top that K1 builds is not E12s, since its partition is not C2, and it needs its own verdict. The build folder keeps every finished stage, and ``make signoff`` started again skips them.
