@@ -110,7 +110,7 @@ The partition's detailed route ended with 0 violations, after 10,531, 1,414, 935
 State
 -----
 
-When this record was written, at 00:20 on 2026-12-27, the third round's detailed route was running. The target still needs:
+When this record was written, at 00:17 on 2026-12-27, the third round's detailed route was running. The target still needs:
 
 - the third and fourth rounds of the routed ECO, about 80 minutes each here;
 - the swaps, the final stage and the GDS;
