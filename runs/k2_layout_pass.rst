@@ -90,7 +90,17 @@ The top's stages through placement were started with ``make place-mezdra_das`` a
      - 16:07
      - -59.3 ps (305 endpoints)
      - +8.5, -13.0 ps (25 endpoints)
-     - 0 overflow, 0 antenna violations, 196 slew misses; the detailed route then began
+     - 0 overflow, 0 antenna violations, 196 slew misses
+   * - detailed route
+     - 17:39
+     - -58.1 ps (252 endpoints)
+     - -9.6, -24.4 ps (145 endpoints)
+     - 0 violations after 18,723, 2,823, 1,802, 38, 5, 3 and 3, in 1 h 22 min at 8 threads; 0 antenna violations; 392 slew misses
+   * - swaps (5_3_eco)
+     - 17:50
+     - -23.8 ps (112 endpoints)
+     - -9.6, -24.4 ps (162 endpoints)
+     - 554 cells to a faster flavour for setup and 202 for slew (738 distinct cells); 178 slew misses
 
 The clock transition check needs the final database and its SPEF. To see early where the top stands against the 50 ps clock limit, a scratch copy of ``clock_transition.tcl`` judged the clock-tree database with placement parasitics estimated on the platform's signal layers, which overstate the tree's wire. It found 164 of 20,471 clock-network pins over 50 ps at SS and 125 at FF:
 
@@ -136,5 +146,21 @@ The two changes take the fabric root and the trunk's arms down, but most of what
 A second scratch session ran the top's clock-tree stage again from K2's placement with tighter settings for the tree builder (``-sink_clustering_max_diameter 25 -sink_clustering_size 12 -distance_between_buffers 50``), without the two repairs above. Read the same way, it leaves 90 clock-network pins over 50 ps at SS against 110: 37 buffer inputs and the port as before, but 52 register clock pins, the worst at 124.5 ps (``u_collect/res_credit[6]``). The stage's own timing came out better than K2's (setup -38.3 ps against -85.2 ps, hold +11.6 ps at SS and -7.0 ps at FF against -56.1 and -52.8 ps). The settings alone do not bring the tree to 50 ps, and they were not taken.
 
 The top's view scripts were run once in a scratch folder on a copy of the clock-tree database, since the rule that runs them needs the final one. ``abstract.tcl`` wrote a LEF with 1,023 pins, the signal pins on M4, M6 and M7 and the power pins on M9. ``timing_view.tcl`` at the slow corner, with the partitions' slow views, wrote a Liberty view with 1,023 pins and 1,556 timing arcs in 57 seconds. ``mode_sdc.tcl`` needs the final database and its SPEF and was not run.
+
+The swap stage after the fourth round
+-------------------------------------
+
+K1's ``make signoff`` ended at the swap stage (``flow/tcl/eco_slew_swap.tcl``), which stopped with an error when a clock buffer's swap took hold at FF from -3.9 to -5.4 ps, so no final database was written. Before K2 reached that stage, the stage was changed to undo swaps instead: if the swaps leave setup at SS or hold at SS or FF worse than before and below 0, it undoes the swaps of clock-network cells, then, if that is not enough, every swap, and it fails only if the database without swaps times worse than before. The stage's inputs stamp holds the script, and the stage had not run in K2, so K2's top takes the new stage.
+
+The undo steps were exercised in a scratch folder on the partition's routed database (C3's ``5_3_eco``) with ``tests/cases/eco_slew_swap/tight_hold.sdc``, which adds 12 ps of hold uncertainty, and with both slew limits at 12 ps, so that nearly every driver steps to a faster flavour:
+
+.. code-block:: text
+
+   before: setup 5.8 ps (slow), hold 12.7 ps (slow) -1.9 ps (fast), 146866 pins over 12 ps (clock 12 ps)
+   after: setup 28.7 ps (slow), hold 1.9 ps (slow) -5.6 ps (fast), 138025 pins over 12 ps (clock 12 ps), 30981 cells swapped
+   the swaps take hold_fast from -1.9 ps to -5.6 ps: 83 swaps of clock-network cells undone, leaving 30898; now setup 28.7 ps (slow), hold 3.5 ps (slow) -8.0 ps (fast), ...
+   the swaps take hold_fast from -1.9 ps to -8.0 ps: 30898 swaps of all cells undone, leaving 0; now setup 5.8 ps (slow), hold 12.7 ps (slow) -1.9 ps (fast), ...
+
+The stage then wrote an empty swap list and ended with rc 0. With the partition's own constraints and the same limits, hold at FF stayed at +6.4 ps and no swap was undone.
 
 The figures of the routed top, its sign-off runs and the own checks follow when they exist.

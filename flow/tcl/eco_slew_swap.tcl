@@ -11,10 +11,15 @@
 # flavour. Clock-network pins are held to the 50 ps clock limit (ECO_SWAP_CLOCK_SLEW_PS) instead.
 # Clock buffers are included, and registers and clock gates keep their flavour. Setup at the slow
 # corner and hold at both corners are timed before and after with each corner's own derates and
-# scan_en at 0, as in func: the stage fails if a swap leaves either worse than before and below
-# 0. The swaps go to ECO_SWAP_STEM_swaps.txt. Extraction drops the detailed router's patches from
-# the database in memory, so ECO_SWAP_STEP=apply swaps them in the routed database in a session
-# of its own and writes ECO_SWAP_STEM.odb.
+# scan_en at 0, as in func. If the swaps leave any of the three worse than before and below 0,
+# the swaps of clock-network cells are undone, since they move clock arrivals, and then, if that
+# is not enough, every swap: the stage keeps only a set of swaps that leaves no figure worse and
+# below 0, and says which it kept. (Run K1's stage stopped with an error there instead, when a
+# clock buffer's swap took hold at FF from -3.9 to -5.4 ps, and the target ended before the final
+# database.) The stage fails if even the database without swaps times worse than before, which
+# would mean the timing is not repeatable. The swaps go to ECO_SWAP_STEM_swaps.txt. Extraction
+# drops the detailed router's patches from the database in memory, so ECO_SWAP_STEP=apply swaps
+# them in the routed database in a session of its own and writes ECO_SWAP_STEM.odb.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -98,6 +103,7 @@ if {$step eq "apply"} {
   note [format "before: setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast), %d pins over %s ps (clock %s ps)" \
     {*}$before [llength $pins] $limit_ps $clock_limit_ps]
   set swap_list {}
+  set original {}
   for {set round 1} {$round <= 3 && [llength $pins]} {incr round} {
     set drivers {}
     foreach pin $pins {
@@ -118,6 +124,9 @@ if {$step eq "apply"} {
         continue
       }
       $inst swapMaster $master
+      if {![dict exists $original $name]} {
+        dict set original $name $from
+      }
       dict set swap_list $name [$master getName]
       incr count
       note "round $round: $name $from to [$master getName], for $pin_name"
@@ -130,11 +139,57 @@ if {$step eq "apply"} {
   set after [figures]
   note [format "after: setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast), %d pins over %s ps (clock %s ps), %d cells swapped" \
     {*}$after [llength $pins] $limit_ps $clock_limit_ps [dict size $swap_list]]
-  close $report
-  foreach label {setup_slow hold_slow hold_fast} was $before now $after {
-    if {$now < 0 && $now < $was} {
-      error [format "eco_slew_swap: the swaps take %s from %.1f ps to %.1f ps" $label $was $now]
+
+  # the figures that the swaps leave worse than before (by more than 0.01 ps) and below 0
+  proc worse {before after} {
+    set labels {}
+    foreach label {setup_slow hold_slow hold_fast} was $before now $after {
+      if {$now < 0 && $now < $was - 0.01} {
+        lappend labels [format "%s from %.1f ps to %.1f ps" $label $was $now]
+      }
     }
+    return $labels
+  }
+  # undo the swaps of the cells that match the filter: all, or those on the clock network
+  proc undo {which} {
+    global block swap_list original
+    set kept {}
+    set undone 0
+    dict for {name master_name} $swap_list {
+      set inst [$block findInst $name]
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {$which eq "all" || $on_clock} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $original $name]]
+        incr undone
+      } else {
+        dict set kept $name $master_name
+      }
+    }
+    set swap_list $kept
+    return $undone
+  }
+  foreach which {clock all} {
+    set misses [worse $before $after]
+    if {![llength $misses]} {
+      break
+    }
+    set undone [undo $which]
+    set after [figures]
+    note [format "the swaps take %s: %d swaps of %s cells undone, leaving %d; now setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast), %d pins over %s ps (clock %s ps)" \
+      [join $misses ", "] $undone [expr {$which eq "all" ? "all" : "clock-network"}] \
+      [dict size $swap_list] {*}$after [llength [slew_violators $limit_ps $clock_limit_ps]] \
+      $limit_ps $clock_limit_ps]
+  }
+  close $report
+  set misses [worse $before $after]
+  if {[llength $misses]} {
+    error "eco_slew_swap: with every swap undone, the timing is worse than before: [join $misses {, }]"
   }
   set swaps [open $swap_file w]
   dict for {name master} $swap_list {
