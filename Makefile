@@ -350,6 +350,32 @@ flat-timing:
 		FLAT_CORNER=$(corner) HEAD_RESULTS=$(HEAD) OPENROAD_EXE=$$(command -v sta) || status=1;) \
 	exit $$status
 
+# Flat timing on two bad inputs, each at the slow corner, each of which must end the script with
+# exit 1 and its own message: the top's constraints with core_clk at 700 ps
+# (tests/cases/flat_timing/short_core_period.sed), and the top's SPEF without one loaded net
+# (tests/cases/flat_timing/drop_net.py). Outside own-checks; the runs write under
+# build/flat_timing_bad.
+FLAT_BAD := $(BUILD)/flat_timing_bad
+flat_bad_run = $(call stage,mezdra_das,scripts/flat_timing.tcl,flat_timing_bad) FLAT_CORNER=slow \
+	HEAD_RESULTS=$(HEAD) OPENROAD_EXE=$$(command -v sta) RESULTS_DIR=$(FLAT_BAD)/$(1) \
+	LOG_DIR=$(FLAT_BAD)/$(1) REPORTS_DIR=$(FLAT_BAD)/$(1) OBJECTS_DIR=$(FLAT_BAD)/$(1)
+.PHONY: flat-timing-bad-input
+flat-timing-bad-input:
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/short_period $(FLAT_BAD)/drop_net
+	ln -s $(TOP)/6_final.v $(TOP)/6_final.spef $(FLAT_BAD)/short_period/
+	sed -f tests/cases/flat_timing/short_core_period.sed flow/sdc/mezdra_das.sdc > $(FLAT_BAD)/short_core_period.sdc
+	grep -q 'create_clock -name core_clk -period 700 ' $(FLAT_BAD)/short_core_period.sdc
+	grep -q 'set core_period 700$$' $(FLAT_BAD)/short_core_period.sdc
+	if $(call flat_bad_run,short_period) SDC_FILE=$(FLAT_BAD)/short_core_period.sdc; then \
+		echo "flat-timing-bad-input: flat_timing.tcl passed a 700 ps core clock"; exit 1; fi
+	grep "^FAIL flat_timing: slow corner, setup WNS -" $(FLAT_BAD)/short_period/flat_timing_bad.log
+	ln -s $(TOP)/6_final.v $(FLAT_BAD)/drop_net/
+	python3 tests/cases/flat_timing/drop_net.py $(TOP)/6_final.spef $(FLAT_BAD)/drop_net/6_final.spef
+	if $(call flat_bad_run,drop_net); then \
+		echo "flat-timing-bad-input: flat_timing.tcl passed a SPEF without a loaded net"; exit 1; fi
+	grep "flat_timing: 1 loaded nets without parasitics" $(FLAT_BAD)/drop_net/flat_timing_bad.log
+
 # Setup and hold of a routed level with each corner's own derates, on the flow's parasitics
 .PHONY: corner-timing-mezdra_das
 corner-timing-mezdra_das:

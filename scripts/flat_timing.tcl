@@ -126,27 +126,71 @@ set report [open $report_file w]
 puts $report "Flat timing of mezdra_das with eight das_head copies, $corner corner, func"
 puts $report ""
 close $report
-# The tree builder's dummy loads drive no net and carry no parasitics, so only drivers with a
-# loaded net count.
+# The tree builder's dummy loads drive no net and carry no parasitics, and unused input ports
+# have no wire, so only drivers with a loaded net count.
 report_parasitic_annotation -report_unannotated > $report_file.annotation
 set annotation [split [exec cat $report_file.annotation] "\n"]
-set counted 0
+# The report has two sections, each a count and then one driver a line: drivers with no
+# parasitics, and drivers whose net lacks parasitics for some of its pins. Every driver of the
+# second kind fails; one of the first fails if its net has a load.
+set listed [dict create unannotated -1 partial -1]
+set names [dict create unannotated 0 partial 0]
+set section ""
 set unannotated {}
+set partial {}
+set without_net 0
+set without_load 0
 foreach line $annotation {
-  if {[regexp {^Found\s+(\d+)\s+unannotated drivers} $line -> listed]} {
-    set counted 1
-  } elseif {[regexp {^ (\S+)$} $line -> name]} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  if {[regexp {^Found\s+(\d+)\s+unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set listed $section $count
+  } elseif {[regexp {^Found\s+(\d+)\s+partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set listed $section $count
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    dict incr names $section
+    if {$section eq "partial"} {
+      lappend partial $name
+      continue
+    }
+    # a driver is a pin, or an input port of the top
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      # for an output with no net, such as a dummy load's, this gives the string NULL
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "NULL"} {
+        set net ""
+      }
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "flat_timing: unannotated driver '$name' is neither a pin nor a port"
+    }
+    if {![llength $net]} {
+      incr without_net
+    } elseif {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr without_load
+    } else {
       lappend unannotated $name
     }
+  } elseif {[string trim $line] ne ""} {
+    error "flat_timing: unparsed line in report_parasitic_annotation: '$line'"
   }
 }
-if {!$counted} {
-  error "flat_timing: no annotation count in report_parasitic_annotation"
+foreach section {unannotated partial} {
+  if {[dict get $listed $section] < 0} {
+    error "flat_timing: no count of $section drivers in report_parasitic_annotation"
+  }
+  if {[dict get $names $section] != [dict get $listed $section]} {
+    error "flat_timing: report_parasitic_annotation counts [dict get $listed $section] $section drivers and lists [dict get $names $section]"
+  }
 }
+puts "flat_timing: [dict get $listed unannotated] unannotated drivers: $without_net drive no net, $without_load drive no load, [llength $unannotated] drive loads; [llength $partial] partially annotated"
 if {[llength $unannotated]} {
   error "flat_timing: [llength $unannotated] loaded nets without parasitics, such as [lindex $unannotated 0] (see $report_file.annotation)"
+}
+if {[llength $partial]} {
+  error "flat_timing: [llength $partial] drivers with parasitics for only some of their pins, such as [lindex $partial 0] (see $report_file.annotation)"
 }
 
 # every failing endpoint, for counting by kind
