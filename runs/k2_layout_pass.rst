@@ -147,6 +147,61 @@ A second scratch session ran the top's clock-tree stage again from K2's placemen
 
 The top's view scripts were run once in a scratch folder on a copy of the clock-tree database, since the rule that runs them needs the final one. ``abstract.tcl`` wrote a LEF with 1,023 pins, the signal pins on M4, M6 and M7 and the power pins on M9. ``timing_view.tcl`` at the slow corner, with the partitions' slow views, wrote a Liberty view with 1,023 pins and 1,556 timing arcs in 57 seconds. ``mode_sdc.tcl`` needs the final database and its SPEF and was not run.
 
+The routed ECO's rounds
+-----------------------
+
+``make signoff`` was started again at 18:37 at commit 17c351e, since the session that ran the first rounds had ended during the first round's global route. It went on from the swaps' database. Each round's detailed route ran at 12 threads (14 in the second). The flow's figures load both corners in one session; the figures with each corner's own derates come from ``scripts/corner_timing.tcl`` on the round's extracted database, run in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Written
+     - Flow: setup SS, hold SS, hold FF
+     - Own derates: setup SS, hold SS, hold FF
+     - Slew misses
+     - Changes
+     - Router
+   * - first (5_4)
+     - 19:48
+     - -29.9, -11.0, -26.7 ps
+     - -20.1 (6 endpoints), none, -11.0 ps (13)
+     - 69
+     - 7 hold buffers, 250 repeaters on long nets, 2 repeaters on the partitions' trunk, 28 register-tree nets split; 312 cells new or resized
+     - 19,069 to 0 in 54 min
+   * - second (5_5)
+     - 21:03
+     - -27.6, -16.1, -28.9 ps
+     - -6.6 (17), -2.2 (2), -13.0 ps (6)
+     - 20
+     - 5 capture clocks delayed, 74 hold buffers, 65 repeaters, 10 nets split; 175 cells
+     - 19,404 to 0 in 55 min
+   * - third (5_6)
+     - 22:33
+     - -25.5, -6.7, -22.6 ps
+     - -12.4 (5), none, -6.9 ps (1)
+     - 12
+     - 24 hold buffers, 39 repeaters, 3 buffers on the ``fabric_clk`` port net (98.0 ps at its loads before) and 8 repeaters on scan output port nets, 2 nets split; 83 cells
+     - 18,962 to 0 in 65 min
+
+The third round's worst setup endpoints are the stream slice's input registers (``u_stream_slice.out_data[416]`` at -12.4 ps) and one AXI address output; its one hold miss at FF is a scan input (``u_miss_arb/queue[761]`` SI, -6.9 ps). Flat timing of the third round at the slow corner, on a netlist written from its database in a scratch folder, gives setup -11.7 ps on 5 endpoints and hold +11.8 ps, and of the second round setup -6.9 ps and hold -2.2 ps at SS, close to the figures above.
+
+The clock transition check on the first round's database (scratch, slow corner) found 43 of 20,531 clock-network pins over 50 ps: the worst are the inputs of new register-tree split buffers (``eco_csplit_279/A``, 102.6 ps), the fabric clock's root (``clkbuf_0_fabric_clk/A``, 98.7 ps, which the third round's port buffers then took on) and 4 register clock pins (worst 96.8 ps).
+
+Flat timing on bad inputs
+-------------------------
+
+K2's final top did not exist yet, so the verdict of ``scripts/flat_timing.tcl`` was tried on a netlist written from the third round's database (``write_verilog`` in a scratch folder) with that round's SPEF, and C3's final partition. ``make flat-timing-bad-input TOP=`` that folder ran both bad inputs at the slow corner, and the target passed, because each run failed as it must:
+
+.. code-block:: text
+
+   FAIL flat_timing: slow corner, setup WNS -220.7 ps, hold WNS 11.8 ps, 12158 setup and 0 hold endpoints over
+   Error: flat_timing.tcl, 191 flat_timing: 1 loaded nets without parasitics, such as stream_open$_SDFFE_PN0P_/QN
+
+The first is the top's constraints with ``core_clk`` at 700 ps (``tests/cases/flat_timing/short_core_period.sed``), the second the top's SPEF without the first net that has more than one connection (``tests/cases/flat_timing/drop_net.py``). With the unchanged constraints the same netlist gave setup -11.7 ps on 5 endpoints, a real miss of that round, and the script failed on it too.
+
+The first try of the second input showed that the script's reading of ``report_parasitic_annotation`` passed over what it could not read: the report's second section (``Found 0 partially unannotated drivers.``) was skipped, and a name that resolved to neither a pin nor a port counted as unloaded. The script now reads both sections, fails on a partially annotated driver, on a name that is neither a pin nor a port, on a count that differs from the names listed and on any other line, and prints how many unannotated drivers drive no net (the tree builder's dummy loads: 4,685 on K2's third round) or no load (47: unused input ports and cell outputs that nothing reads). Both runs above were made with the script as it is now.
+
 The swap stage after the fourth round
 -------------------------------------
 
@@ -162,5 +217,19 @@ The undo steps were exercised in a scratch folder on the partition's routed data
    the swaps take hold_fast from -1.9 ps to -8.0 ps: 30898 swaps of all cells undone, leaving 0; now setup 5.8 ps (slow), hold 12.7 ps (slow) -1.9 ps (fast), ...
 
 The stage then wrote an empty swap list and ended with rc 0. With the partition's own constraints and the same limits, hold at FF stayed at +6.4 ps and no swap was undone.
+
+The third round's timing with each corner's own derates showed that the routed rounds can end with a few setup misses on paths whose cells still have faster flavours. Before K2 reached the swap stage, the stage was given two more steps, ahead of its slew swaps: the cells on the worst path of each endpoint that misses setup at SS step to their next faster flavour where their outputs keep 10 ps of hold slack at FF, and the cells on the worst path of each endpoint that misses hold at FF step to their next slower flavour where their outputs keep 25 ps of setup slack at SS, up to four rounds each, registers, clock gates, the partitions and the clock network aside. Tried in a scratch folder on the third round's database:
+
+.. code-block:: text
+
+   before: setup -12.4 ps (slow), hold 11.1 ps (slow) -6.9 ps (fast), 43 pins over 78.0 ps (clock 50.0 ps)
+   setup round 1: 5 endpoints miss at the slow corner, 35 cells on their paths, 35 to a faster flavour
+   setup round 2: no endpoint misses setup at the slow corner
+   hold round 1: 1 endpoints miss at the fast corner, and no cell on their paths can step to a slower flavour
+   after the setup and hold swaps: setup 0.1 ps (slow), hold 11.1 ps (slow) -6.9 ps (fast), 35 cells swapped
+   after: setup 1.3 ps (slow), hold 0.8 ps (slow) -11.1 ps (fast), 21 pins over 78.0 ps (clock 50.0 ps), 46 cells swapped
+   the swaps take hold_fast from -6.9 ps to -11.1 ps: 5 swaps of clock-network cells undone, leaving 41; now setup 0.1 ps (slow), hold 11.1 ps (slow) -6.9 ps (fast), 25 pins over 78.0 ps (clock 50.0 ps)
+
+The setup swaps took setup from -12.4 ps to +0.1 ps. The one hold miss, a scan input fed straight from the register before it in the chain, has no cell on its path that can change flavour. The slew swaps of five clock buffers on the partitions' trunk and the register tree's root, for the 50 ps clock limit, took hold at FF to -11.1 ps and were undone, so those clock pins stay over 50 ps. The stage as committed gave these lines; a first try with other wording gave the same figures.
 
 The figures of the routed top, its sign-off runs and the own checks follow when they exist.

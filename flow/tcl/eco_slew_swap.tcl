@@ -1,4 +1,4 @@
-# Slew ECO on the routed top by threshold-voltage swaps, after the routed ECO's last round
+# Timing and slew ECO on the routed top by threshold-voltage swaps, after the routed ECO's last round
 # After the fourth round (run E12) one pin stood over the 80 ps slew limit at SS, and only just:
 # partition_clock_branch_3_core_clk/A at 80.42 ps, on the partitions' clock trunk, where the
 # branch buffer partition_clock_branch_0_core_clk (BUFx12 in L) drives 182 um of wire to two
@@ -6,7 +6,9 @@
 # The kit's flavours of a cell (_R, _L, _SL) share its layout but for the implant layers, so a
 # swap leaves every pin and wire in place and needs no new route, only a new GDS.
 #
-# ECO_SWAP_STEP=choose extracts the routed database ECO_SWAP_SOURCE and, up to three times,
+# ECO_SWAP_STEP=choose extracts the routed database ECO_SWAP_SOURCE. It first steps the cells on
+# the paths that still miss setup at SS to a faster flavour, and those on paths that miss hold at
+# FF to a slower one, where the other check leaves room (see below). Then, up to three times, it
 # steps the driver of each pin over ECO_SWAP_SLEW_PS at the slow corner to its next faster
 # flavour. Clock-network pins are held to the 50 ps clock limit (ECO_SWAP_CLOCK_SLEW_PS) instead.
 # Clock buffers are included, and registers and clock gates keep their flavour. Setup at the slow
@@ -104,6 +106,113 @@ if {$step eq "apply"} {
     {*}$before [llength $pins] $limit_ps $clock_limit_ps]
   set swap_list {}
   set original {}
+
+  # Setup and hold misses left by the routed rounds, by swaps that need no new route
+  # A cell on the worst path of an endpoint that misses setup at SS steps to its next faster
+  # flavour where its output keeps 10 ps of hold slack at FF; a cell on the worst path of an
+  # endpoint that misses hold at FF steps to its next slower flavour where its output keeps
+  # 25 ps of setup slack at SS. Each corner's own derates, registers, clock gates and the clock
+  # network aside. Up to four rounds of each.
+  proc slower_master {name} {
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
+      return ""
+    }
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+      if {[string match *$from $name]} {
+        set master [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
+        return [expr {$master eq "NULL" ? "" : $master}]
+      }
+    }
+    return ""
+  }
+  proc on_clock_network {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
+  # the worst slack in ps of an instance's outputs for a check, at the derates in force
+  proc output_slack {cell check} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin [expr {$check eq "max" ? "slack_max" : "slack_min"}]]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+  # the instances on the worst path of each endpoint that misses the check at the corner
+  proc cells_on_misses {corner check} {
+    global missing_ends
+    corner_derates $corner
+    set cells {}
+    set ends [find_timing_paths -path_delay $check -scenes $corner -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set missing_ends [llength $ends]
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell]} {
+          dict set cells [get_full_name $cell] $cell
+        }
+      }
+    }
+    return [dict values $cells]
+  }
+  foreach {check corner other room flavour} {max slow fast 10.0 faster min fast slow 25.0 slower} {
+    for {set round 1} {$round <= 4} {incr round} {
+      set candidates {}
+      foreach cell [cells_on_misses $corner $check] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [on_clock_network $inst]} {
+          continue
+        }
+        set master [${flavour}_master [[$inst getMaster] getName]]
+        if {$master ne ""} {
+          lappend candidates [list $cell $inst $master]
+        }
+      }
+      set kind [expr {$check eq "max" ? "setup" : "hold"}]
+      if {!$missing_ends} {
+        note [format "%s round %d: no endpoint misses %s at the %s corner" $kind $round $kind $corner]
+        break
+      }
+      if {![llength $candidates]} {
+        note [format "%s round %d: %d endpoints miss at the %s corner, and no cell on their paths can step to a %s flavour" \
+          $kind $round $missing_ends $corner $flavour]
+        break
+      }
+      # the room at the other corner, with its own derates
+      corner_derates $other
+      set count 0
+      foreach candidate $candidates {
+        lassign $candidate cell inst master
+        if {[output_slack $cell [expr {$check eq "max" ? "min" : "max"}]] < $room} {
+          continue
+        }
+        set name [$inst getName]
+        if {![dict exists $original $name]} {
+          dict set original $name [[$inst getMaster] getName]
+        }
+        $inst swapMaster $master
+        dict set swap_list $name [$master getName]
+        incr count
+      }
+      note [format "%s round %d: %d endpoints miss at the %s corner, %d cells on their paths, %d to a %s flavour" \
+        $kind $round $missing_ends $corner [llength $candidates] $count $flavour]
+      if {$count == 0} {
+        break
+      }
+    }
+  }
+  set timed [figures]
+  note [format "after the setup and hold swaps: setup %.1f ps (slow), hold %.1f ps (slow) %.1f ps (fast), %d cells swapped" \
+    {*}$timed [dict size $swap_list]]
+  set pins [slew_violators $limit_ps $clock_limit_ps]
+
   for {set round 1} {$round <= 3 && [llength $pins]} {incr round} {
     set drivers {}
     foreach pin $pins {
