@@ -81,17 +81,25 @@ if {$step eq "apply"} {
   proc figures {} {
     return [list [worst slow max] [worst slow min] [worst fast min]]
   }
-  proc faster_master {name} {
+  # the master of the cell's next flavour along steps (from, to, ...), or "" for none; registers
+  # and clock gates keep theirs
+  proc step_flavour {name steps} {
     if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
       return ""
     }
-    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    foreach {from to} $steps {
       if {[string match *$from $name]} {
         set master [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
         return [expr {$master eq "NULL" ? "" : $master}]
       }
     }
     return ""
+  }
+  proc faster_master {name} {
+    return [step_flavour $name {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+  }
+  proc slower_master {name} {
+    return [step_flavour $name {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
   }
 
   set report [open $::env(REPORTS_DIR)/${stem}_swap.rpt w]
@@ -113,18 +121,6 @@ if {$step eq "apply"} {
   # endpoint that misses hold at FF steps to its next slower flavour where its output keeps
   # 25 ps of setup slack at SS. Each corner's own derates, registers, clock gates and the clock
   # network aside. Up to four rounds of each.
-  proc slower_master {name} {
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} {
-      return ""
-    }
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-      if {[string match *$from $name]} {
-        set master [[ord::get_db] findMaster "[string range $name 0 end-[string length $from]]$to"]
-        return [expr {$master eq "NULL" ? "" : $master}]
-      }
-    }
-    return ""
-  }
   proc on_clock_network {inst} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
