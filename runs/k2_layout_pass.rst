@@ -183,6 +183,13 @@ The routed ECO's rounds
      - 12
      - 24 hold buffers, 39 repeaters, 3 buffers on the ``fabric_clk`` port net (98.0 ps at its loads before) and 8 repeaters on scan output port nets, 2 nets split; 83 cells
      - 18,962 to 0 in 65 min
+   * - fourth (5_7)
+     - 23:57
+     - -26.0, -3.2, -15.6 ps
+     - -9.0 (32), none, -0.6 ps (1), as the swap stage timed it before its swaps
+     - 1 (16 pins over 78 ps or, on the clock network, over 50 ps)
+     - 6 hold buffers, 11 repeaters, the five test inputs moved 56 to 57 um along the north edge, 2 nets split; 35 cells
+     - 19,378 to 0 in 63 min
 
 The third round's worst setup endpoints are the stream slice's input registers (``u_stream_slice.out_data[416]`` at -12.4 ps) and one AXI address output; its one hold miss at FF is a scan input (``u_miss_arb/queue[761]`` SI, -6.9 ps). Flat timing of the third round at the slow corner, on a netlist written from its database in a scratch folder, gives setup -11.7 ps on 5 endpoints and hold +11.8 ps, and of the second round setup -6.9 ps and hold -2.2 ps at SS, close to the figures above.
 
@@ -202,8 +209,25 @@ The first is the top's constraints with ``core_clk`` at 700 ps (``tests/cases/fl
 
 The first try of the second input showed that the script's reading of ``report_parasitic_annotation`` passed over what it could not read: the report's second section (``Found 0 partially unannotated drivers.``) was skipped, and a name that resolved to neither a pin nor a port counted as unloaded. The script now reads both sections, fails on a partially annotated driver, on a name that is neither a pin nor a port, on a count that differs from the names listed and on any other line, and prints how many unannotated drivers drive no net (the tree builder's dummy loads: 4,685 on K2's third round) or no load (47: unused input ports and cell outputs that nothing reads). Both runs above were made with the script as it is now.
 
-The swap stage after the fourth round
--------------------------------------
+After the fourth round, 1,503.7 um of the top's 12,662.8 um of clock trunk wire (11.9%) lies on M2 to M5, outside M6-M7, so ``clock-trunk-layers-mezdra_das`` fails on K2 as on E12 (14.7%).
+
+The swap stage on the fourth round (5_8_eco_swap, 00:05 on 2026-12-28)
+-----------------------------------------------------------------------
+
+.. code-block:: text
+
+   before: setup -9.0 ps (slow), hold 13.6 ps (slow) -0.6 ps (fast), 16 pins over 78.0 ps (clock 50.0 ps)
+   setup round 1: 32 endpoints miss at the slow corner, 13 cells on their paths, 13 to a faster flavour
+   setup round 2: 30 endpoints miss at the slow corner, and no cell on their paths can step to a faster flavour
+   hold round 1: 1 endpoints miss at the fast corner, and no cell on their paths can step to a slower flavour
+   after the setup and hold swaps: setup -9.0 ps (slow), hold 13.6 ps (slow) -0.6 ps (fast), 13 cells swapped
+   after: setup -21.9 ps (slow), hold 8.4 ps (slow) -3.9 ps (fast), 13 pins over 78.0 ps (clock 50.0 ps), 19 cells swapped
+   the swaps take setup_slow from -9.0 ps to -21.9 ps, hold_fast from -0.6 ps to -3.9 ps: 5 swaps of clock-network cells undone, leaving 14; now setup -9.0 ps (slow), hold 13.6 ps (slow) -0.6 ps (fast), 14 pins over 78.0 ps (clock 50.0 ps)
+
+So the fourth round left setup -9.0 ps at SS on 32 endpoints and hold -0.6 ps at FF on one, and the swaps could not mend either. The 13 setup swaps, five of them hold buffers on the failing paths (``hold61716`` to ``hold65803``, BUFx2 from R to L), did not move the worst endpoint, whose path has no cell left with a faster flavour. The clock-driver swaps for the 50 ps clock limit moved clock arrivals and took setup to -21.9 ps, so the stage undid them, and 14 pins stay over their limits. The chain went on to the final stage with these misses, which K1 could not do. Like K1 (setup -10.5 ps, hold -3.9 ps at FF), the committed rounds do not bring this top to zero.
+
+The swap stage's undo step
+--------------------------
 
 K1's ``make signoff`` ended at the swap stage (``flow/tcl/eco_slew_swap.tcl``), which stopped with an error when a clock buffer's swap took hold at FF from -3.9 to -5.4 ps, so no final database was written. Before K2 reached that stage, the stage was changed to undo swaps instead: if the swaps leave setup at SS or hold at SS or FF worse than before and below 0, it undoes the swaps of clock-network cells, then, if that is not enough, every swap, and it fails only if the database without swaps times worse than before. The stage's inputs stamp holds the script, and the stage had not run in K2, so K2's top takes the new stage.
 
