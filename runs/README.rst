@@ -1020,12 +1020,12 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - ``k2_layout_pass.rst``
    * - K2
      - mezdra_das
-     - ``make signoff`` in the build folder of C3, with the mended RTL: running
+     - ``make signoff`` in the build folder of C3, with the mended RTL: final database written, GDS and sign-off runs still running; on the final, with each corner's own derates, 30 setup endpoints and 1 hold endpoint miss; 14 clock-network pins over 50 ps at SS
+     - -9.0 (SS)
      -
-     -
-     -
-     -
-     -
-     -
-     - 55bd963 and later
+     - -0.6 (FF)
+     - 0
+     - 0 (router)
+     - 122,358.1 of cells
+     - 7b16425 to 85c16de (the swap stage of 85c16de)
      - ``k2_layout_pass.rst``

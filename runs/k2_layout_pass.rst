@@ -226,6 +226,38 @@ The swap stage on the fourth round (5_8_eco_swap, 00:05 on 2026-12-28)
 
 So the fourth round left setup -9.0 ps at SS on 32 endpoints and hold -0.6 ps at FF on one, and the swaps could not mend either. The 13 setup swaps, five of them hold buffers on the failing paths (``hold61716`` to ``hold65803``, BUFx2 from R to L), did not move the worst endpoint, whose path has no cell left with a faster flavour. The clock-driver swaps for the 50 ps clock limit moved clock arrivals and took setup to -21.9 ps, so the stage undid them, and 14 pins stay over their limits. The chain went on to the final stage with these misses, which K1 could not do. Like K1 (setup -10.5 ps, hold -3.9 ps at FF), the committed rounds do not bring this top to zero.
 
+The final top (00:10 on 2026-12-28)
+-----------------------------------
+
+The final stage wrote the top's database, netlist and SPEF at 00:10 and 00:11, and ``make signoff`` went on to the GDS, the top's views and the two sign-off runs, which had not ended when this was recorded. ``scripts/corner_timing.tcl`` on the final database, in a scratch folder:
+
+.. code-block:: text
+
+   corner_timing: slow  setup     30 endpoints, worst -9.0 ps
+   corner_timing:       -9.0  u_read_slice.out_data[35]$_DFFE_PP_/D
+   corner_timing:       -6.4  u_read_slice.spare_data[26]$_DFFE_PP_/D
+   corner_timing:       -6.2  u_read_slice.spare_data[27]$_DFFE_PP_/D
+   corner_timing: slow  hold       0 endpoints, worst none ps
+   corner_timing: fast  hold       1 endpoints, worst -0.6 ps
+   corner_timing:       -0.6  u_fill_route/fill_data[634]$_DFFE_PP_/SI
+   corner_timing: pins over the slew limit at the slow corner: 1
+
+Every setup miss ends at the read slice's registers for the AXI read data, whose inputs also carry hold buffers for their minimum input delay of 0 ps (a known weakness, below in the README). The flow's own summary, with both corners in one session, reads setup -23.6 ps and hold -4.4 ps at SS and -15.6 ps at FF.
+
+``scripts/clock_transition.tcl`` on the final database and SPEF at the slow corner, in a scratch folder (the fast corner was not run):
+
+.. code-block:: text
+
+   Kind                            Pins    Over  Worst ps  Worst pin
+   buffer and inverter pins        5476      13    112.17  eco_csplit_312/A
+   clock gate pins                 1122       1     57.07  u_fanout/_2566__clone4/GCLK
+   das_head clock pins                8       0     43.37  u_head_5/core_clk
+   port pins                          2       0     17.26  fabric_clk
+   register clock pins            13979       0     48.62  u_fill_route/fill_data[312]$_DFFE_PP_/CLK
+   FAIL clock_transition: mezdra_das slow corner, 14 of 20587 clock-network pins over 50 ps, worst 112.17 ps at eco_csplit_312/A
+
+Every register clock pin is within 50 ps. The 14 pins over are the inputs of register-tree split buffers (``eco_csplit_312`` at 112.2 ps, ``eco_csplit_315`` at 74.1 ps), the partitions' trunk (the two arm repeaters at 66.7 and 66.5 ps, branch buffers 2 and 3 at 66.1 and 64.2 ps, the trunk buffer's input at 57.6 ps), the register tree's root branch (53.5 ps) and one clock gate's output net (57.1 ps). The ``fabric_clk`` port, 98.7 ps at its loads after the first round, is at 17.3 ps behind the third round's buffers.
+
 The swap stage's undo step
 --------------------------
 
