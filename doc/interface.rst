@@ -261,7 +261,7 @@ Addresses not listed read as zero and ignore writes. Reserved bits read as zero.
      - 0
      - Height of level L in pixels, bits 10:0, 1 to 1024.
 
-``CTRL``, ``BASE``, ``WIDTH`` and ``HEIGHT`` are shadow registers in the fabric domain. Writing them changes nothing in the core until an apply. ``STATUS``, the counters and ``STATUS.ENABLED`` are copies of core state that are refreshed continuously by a handshake, so they are at most 20 fabric cycles old. ``STATUS.IDLE`` is high when the core holds no point, miss or result.
+``CTRL``, ``BASE``, ``WIDTH`` and ``HEIGHT`` are shadow registers in the fabric domain. Writing them changes nothing in the core until an apply. ``STATUS``, the counters and ``STATUS.ENABLED`` are copies of core state that are refreshed continuously by a handshake, so they are at most 20 fabric cycles old. They are not refreshed while the core is in reset and keep their last values until at most 20 fabric cycles after ``core_rst_n`` rises. ``STATUS.IDLE`` is high when the core holds no point, miss or result.
 
 Apply
 ~~~~~
@@ -303,7 +303,7 @@ A reset of one domain alone:
 
 * ``core_rst_n`` alone returns the core to its reset state. Every query in progress is lost, every outstanding read is abandoned, the caches are invalidated and the configuration returns to disabled. The stream and AXI ports accept nothing while the core is in reset. The fabric's registers keep their values, and an apply written while the core is in reset completes on the AHB and stays pending until the core leaves reset and takes it. So does an apply that the core holds but has not yet loaded when the reset comes. A core reset in the few cycles after a load, before the acknowledge has reached the fabric, can have the same apply made once more after the reset. Software applies again after a core reset.
 * ``fabric_rst_n`` alone returns the shadow registers and ``APPLY`` to zero. The snapshot keeps its value. The core keeps its configuration and goes on processing. If the core had already seen an apply request, it completes that apply with the snapshot, which stays unchanged until the load. If the reset cut the request before the core saw it, the apply is not made. A new apply after the reset waits until the core has finished any apply that it still holds. The core never loads a partial or reset snapshot.
-* Both resets together return the block to its reset state.
+* Both resets together, with both pins low at one time for at least 3 ``fabric_clk`` cycles, return the block to its reset state. Resets that overlap less act one after the other, each as described above.
 
 The first access after a reset ends: a beat on ``s_axis`` is taken only once the block is enabled by an apply. An AHB transfer in the first cycle after ``fabric_rst_n`` rises completes, with wait states if needed.
 
