@@ -63,6 +63,9 @@ INPUTS_mezdra_das_eco_route    = flow/tcl/eco_extract.tcl flow/tcl/eco_route.tcl
                                  flow/tcl/eco_balance.tcl \
                                  flow/tcl/cts_partitions.tcl flow/tcl/stage_reports.tcl scripts/clock_layers.tcl
 INPUTS_mezdra_das_eco_swap      = flow/tcl/eco_slew_swap.tcl flow/tcl/stage_reports.tcl flow/tcl/timing_helpers.tcl
+INPUTS_mezdra_das_eco_patch     = flow/tcl/eco_extract.tcl flow/tcl/eco_balance.tcl flow/tcl/cts_partitions.tcl \
+                                  flow/tcl/eco_patch.tcl flow/tcl/route_detail.tcl flow/tcl/route_detail_eco.tcl \
+                                  flow/tcl/timing_helpers.tcl flow/tcl/stage_reports.tcl scripts/clock_layers.tcl
 INPUTS_mezdra_das_clock_layers = $(INPUTS_das_head_clock_layers)
 INPUTS_mezdra_das_final        = $(INPUTS_das_head_final) flow/tcl/finish_eco_route.tcl
 INPUTS_mezdra_das_views        = $(INPUTS_das_head_views) scripts/mode_sdc.tcl flow/tcl/stage_reports.tcl
@@ -192,8 +195,8 @@ $(BUILD)/%/reports/5_2_clock_layers.rpt: $(BUILD)/%/5_2_route.odb $(BUILD)/%/clo
 $(HEAD)/6_final.odb: $(HEAD)/5_3_eco.odb $(HEAD)/reports/5_2_clock_layers.rpt $(HEAD)/final.inputs
 	$(call stage,das_head,flow/tcl/finish.tcl,6_final)
 
-$(TOP)/6_final.odb: $(TOP)/5_8_eco_swap.odb $(TOP)/reports/5_7_clock_layers.rpt $(TOP)/final.inputs
-	$(call stage,mezdra_das,flow/tcl/finish_eco_route.tcl,6_final) FINAL_SOURCE=5_8_eco_swap
+$(TOP)/6_final.odb: $(TOP)/5_9_eco_patch.odb $(TOP)/reports/5_9_clock_layers.rpt $(TOP)/final.inputs
+	$(call stage,mezdra_das,flow/tcl/finish_eco_route.tcl,6_final) FINAL_SOURCE=5_9_eco_patch
 
 # The top's routed ECO, four rounds between the swaps and the final stage: sizing, hold buffers,
 # repeaters and clock-net splits, and a detailed route of the whole top from the guides
@@ -204,7 +207,8 @@ $(TOP)/6_final.odb: $(TOP)/5_8_eco_swap.odb $(TOP)/reports/5_7_clock_layers.rpt 
 # split before instead of splitting them again, steps a driver with no bigger size to a faster
 # threshold voltage, and moves input ports along their edge towards far loads.
 # Threshold-voltage swaps for the last pins over the slew limit follow, which keep every wire
-# (eco_slew_swap.tcl), and finish_eco_route.tcl makes the final database from them.
+# (eco_slew_swap.tcl), then buffers on the pins that still miss with an incremental route
+# (eco_patch.tcl), and finish_eco_route.tcl makes the final database from that.
 ECO_ROUTE_SETTINGS := ECO_ROUTE_REPEATERS=1 ECO_PARTITION_TRUNK=1
 # the second round adds the capture clocks' buffers, splits from 20 um and clock-net clusters
 ECO_ROUTE_SETTINGS_2 := $(ECO_ROUTE_SETTINGS) ECO_SETUP_SKEW=1 ECO_SPLIT_UM=20 ECO_CLOCK_SPLIT_UM=60
@@ -238,11 +242,20 @@ $(TOP)/5_8_eco_swap.odb: $(TOP)/5_7_eco_route.odb $(TOP)/eco_swap.inputs
 	$(call stage,mezdra_das,flow/tcl/eco_slew_swap.tcl,5_8_eco_swap_apply) ECO_SWAP_SOURCE=5_7_eco_route \
 		ECO_SWAP_STEM=5_8_eco_swap ECO_SWAP_STEP=apply
 
-# The top's trunk report is taken again after the last round, which routes every net again.
-$(TOP)/reports/5_7_clock_layers.rpt: $(TOP)/5_7_eco_route.odb $(TOP)/clock_layers.inputs
-	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_7_clock_layers) \
-		ODB_FILE=$(TOP)/5_7_eco_route.odb CLOCK_LAYERS_STEP=report || true
-	cp $(TOP)/logs/5_7_clock_layers.log $@
+# The last routed ECO: buffers on the pins that still miss after the swaps, and an incremental
+# route of their nets alone (eco_patch.tcl says why)
+ECO_PATCH_CORES := 12
+$(TOP)/5_9_eco_patch.odb: $(TOP)/5_8_eco_swap.odb $(TOP)/eco_patch.inputs
+	$(call stage,mezdra_das,flow/tcl/eco_extract.tcl,5_9_eco_extract) ECO_SOURCE=5_8_eco_swap ECO_STEM=5_9
+	$(call stage,mezdra_das,flow/tcl/eco_patch.tcl,5_9_eco_grt) ECO_PATCH_SOURCE=5_8_eco_swap ECO_STEM=5_9
+	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_9_eco_patch) \
+		ROUTE_SOURCE=5_9_eco_grt ROUTE_RESULT=5_9_eco_patch NUM_CORES=$(ECO_PATCH_CORES)
+
+# The top's trunk report is taken on the database that the final stage reads.
+$(TOP)/reports/5_9_clock_layers.rpt: $(TOP)/5_9_eco_patch.odb $(TOP)/clock_layers.inputs
+	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_9_clock_layers) \
+		ODB_FILE=$(TOP)/5_9_eco_patch.odb CLOCK_LAYERS_STEP=report || true
+	cp $(TOP)/logs/5_9_clock_layers.log $@
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	$(call orfs,$*) do-gds
@@ -266,7 +279,8 @@ $(TOP_VIEW_FILES) &: $(TOP)/6_final.odb $(TOP)/views.inputs
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_eco.odb
 .PRECIOUS: $(BUILD)/%/reports/5_2_clock_layers.rpt $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds
 .PRECIOUS: $(TOP)/5_4_eco_route.odb $(TOP)/5_5_eco_route.odb $(TOP)/5_6_eco_route.odb
-.PRECIOUS: $(TOP)/5_7_eco_route.odb $(TOP)/5_8_eco_swap.odb $(TOP)/reports/5_7_clock_layers.rpt
+.PRECIOUS: $(TOP)/5_7_eco_route.odb $(TOP)/5_8_eco_swap.odb $(TOP)/5_9_eco_patch.odb \
+	$(TOP)/reports/5_9_clock_layers.rpt
 
 # CI: the partition through placement
 ci-flow: check-floorplan-das_head
@@ -319,7 +333,7 @@ scan-shift-das_head scan-shift-mezdra_das: scan-shift-%:
 	SCAN_WORK=$(BUILD)/scan/$* bash scripts/scan_shift.sh $* $(BUILD)/$*/$(CHECK_STAGE).odb
 
 clock-trunk-layers-das_head: $(HEAD)/reports/5_2_clock_layers.rpt
-clock-trunk-layers-mezdra_das: $(TOP)/reports/5_7_clock_layers.rpt
+clock-trunk-layers-mezdra_das: $(TOP)/reports/5_9_clock_layers.rpt
 clock-trunk-layers-das_head clock-trunk-layers-mezdra_das:
 	@grep -h "^clock_layers: \(PASS\|FAIL\)" $< || { echo "clock_layers: no verdict in $<"; exit 1; }
 	@grep -q "^clock_layers: PASS" $<

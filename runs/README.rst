@@ -1029,3 +1029,25 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 122,358.1 of cells
      - 7b16425 to 85c16de (the swap stage of 85c16de)
      - ``k2_layout_pass.rst``
+   * - F21
+     - das_head
+     - whole sign-off of C3 in K2's ``make signoff``: SIGNOFF PASS das_head, 28 checks
+     - +5.76
+     -
+     - +24.7 (SS)
+     -
+     - 0 (DRC on 36 windows)
+     - 6,372.6 of cells
+     - d0286da, C3
+     - ``k2_layout_pass.rst``
+   * - F22
+     - mezdra_das
+     - whole sign-off of K2's final top: SIGNOFF FAIL mezdra_das, 28 checks passed, slack and electrical failed (one clock pin at 112.2 ps against 80 ps); DRC clean on 312 of 1,560 windows, LVS clean
+     - -9.06
+     - -87.75
+     - -0.62 (FF)
+     -
+     - 0 (DRC on 312 windows)
+     - 11,269.5 of cells
+     - d0286da, K2
+     - ``k2_layout_pass.rst``

@@ -288,4 +288,55 @@ The third round's timing with each corner's own derates showed that the routed r
 
 The setup swaps took setup from -12.4 ps to +0.1 ps. The one hold miss, a scan input fed straight from the register before it in the chain, has no cell on its path that can change flavour. The slew swaps of five clock buffers on the partitions' trunk and the register tree's root, for the 50 ps clock limit, took hold at FF to -11.1 ps and were undone, so those clock pins stay over 50 ps. The stage as committed gave these lines; a first try with other wording gave the same figures.
 
-The figures of the routed top, its sign-off runs and the own checks follow when they exist.
+The sign-off runs of K2's final (F21, F22)
+------------------------------------------
+
+``make signoff`` went on at d0286da from the final stage: the GDS at 00:16, the top's views from 00:17 to 00:28 (LEF with 1,023 pins, a Liberty view at each corner with 1,556 timing arcs in the slow one, and the ``func`` and ``shift`` constraints), then ``signoff run`` at each level. The target runs the command without ``--record``, so neither run is in ``runs/signoff.csv``.
+
+F21, ``signoff run signoff/das_head.toml`` on C3 (ended at 00:41):
+
+.. code-block:: text
+
+   SIGNOFF PASS das_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +5.76 ps at SS, hold +24.7 ps at SS and IR drop 0.83% (VDD) and 1.35% (VSS), as in F20.
+
+F22, ``signoff run signoff/mezdra_das.toml`` on K2's final (ended at 01:44):
+
+.. code-block:: text
+
+   SIGNOFF FAIL mezdra_das (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The two failing checks say:
+
+.. code-block:: text
+
+   setup/func/SS   -0.00906 ns (at least 0), m_axi_arready to u_read_slice.out_data[35]$_DFFE_PP_/D; 30 of 29983 endpoints miss, by 0.08775 ns in all
+   hold/func/FF    -0.000624 ns, u_fill_route/accepted_id[1]$_DFF_P_/QN to u_fill_route/fill_data[634]$_DFFE_PP_/SI (hold/shift/FF the same)
+   slew/func/SS    1 pins over; worst eco_csplit_312/A 0.1122 ns (at most 0.08)   (0.1048 ns at TT, 0.1019 ns at FF, and the same in shift)
+
+These are the misses that ``corner_timing.tcl`` read on the final database, to the tenth of a ps: the flow's timing with each corner's own derates agrees with sign-off's. Every other check passed, among them clocks (16 of 16 items; port skew at SS 40.2 ps against 45.45 ps, around a mean arrival of 588.5 ps), lvs, equiv, crossings, DRC (312 of 1,560 windows, 216,378 markers in 17 rules that stock blocks break too, 63 minutes), power (458.36 mW) and ir. The run took about 63 minutes, most of it in DRC.
+
+The own checks on K2's final (``make -k own-checks``, run again at 04:06 on 2026-12-28 in the same build folder, since the session that started them ended first):
+
+.. code-block:: text
+
+   FAIL clock_layers (das_head): trunk wire on M2, M3, M4, outside M5-M6
+   FAIL clock_layers (mezdra_das): trunk wire on M2, M3, M4, M5, outside M6-M7
+   PASS clock_transition: das_head slow corner, 0 of 8732 clock-network pins over 50 ps, worst 45.20 ps
+   PASS clock_transition: das_head fast corner, 0 of 8732 clock-network pins over 50 ps, worst 36.07 ps
+   FAIL clock_transition: mezdra_das slow corner, 14 of 20587 clock-network pins over 50 ps, worst 112.17 ps at eco_csplit_312/A
+   FAIL clock_transition: mezdra_das fast corner, 6 of 20587 clock-network pins over 50 ps, worst 101.88 ps at eco_csplit_312/A
+   reset four-state: PASS
+   PASS slvt_share: das_head SLVT 2.2% of 48764 cells; mezdra_das SLVT 3.9% of 79688 cells, limit 32%
+   PASS utilization_channels: widest channel 11.928 um, limit 12 um; spine 56.160 um
+   PASS idle_power: das_head idle 2.541 mW is 1.0% of load 261.786 mW; block idle 11.925 mW is 4.2% of load 285.775 mW, limit 15%
+   ir_total: PASS
+   FAIL flat_timing: slow corner, setup WNS -9.1 ps, hold WNS 13.6 ps, 30 setup and 0 hold endpoints over
+   PASS flat_timing: typical corner, setup WNS 122.9 ps, hold WNS 12.5 ps, 0 setup and 0 hold endpoints over
+   FAIL flat_timing: fast corner, setup WNS 157.0 ps, hold WNS -0.6 ps, 0 setup and 1 hold endpoints over
+   scan shift pass: das_head, 4 chains
+   scan shift pass: mezdra_das, 4 chains (4,478, 4,478, 4,476 and 547 flops, 13,979 of 13,979 chained)
+   UNIT BENCH PASS
+
+Flat timing finds the same misses as sign-off, 30 setup endpoints at SS and the one hold endpoint at FF, so its verdict fails on real misses of the final top.
