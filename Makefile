@@ -195,8 +195,8 @@ $(BUILD)/%/reports/5_2_clock_layers.rpt: $(BUILD)/%/5_2_route.odb $(BUILD)/%/clo
 $(HEAD)/6_final.odb: $(HEAD)/5_3_eco.odb $(HEAD)/reports/5_2_clock_layers.rpt $(HEAD)/final.inputs
 	$(call stage,das_head,flow/tcl/finish.tcl,6_final)
 
-$(TOP)/6_final.odb: $(TOP)/5_9_eco_patch.odb $(TOP)/reports/5_9_clock_layers.rpt $(TOP)/final.inputs
-	$(call stage,mezdra_das,flow/tcl/finish_eco_route.tcl,6_final) FINAL_SOURCE=5_9_eco_patch
+$(TOP)/6_final.odb: $(TOP)/5_10_eco_swap.odb $(TOP)/reports/5_9_clock_layers.rpt $(TOP)/final.inputs
+	$(call stage,mezdra_das,flow/tcl/finish_eco_route.tcl,6_final) FINAL_SOURCE=5_10_eco_swap
 
 # The top's routed ECO, four rounds between the swaps and the final stage: sizing, hold buffers,
 # repeaters and clock-net splits, and a detailed route of the whole top from the guides
@@ -208,7 +208,7 @@ $(TOP)/6_final.odb: $(TOP)/5_9_eco_patch.odb $(TOP)/reports/5_9_clock_layers.rpt
 # threshold voltage, and moves input ports along their edge towards far loads.
 # Threshold-voltage swaps for the last pins over the slew limit follow, which keep every wire
 # (eco_slew_swap.tcl), then buffers on the pins that still miss with an incremental route
-# (eco_patch.tcl), and finish_eco_route.tcl makes the final database from that.
+# (eco_patch.tcl) and the swaps once more, and finish_eco_route.tcl makes the final database.
 ECO_ROUTE_SETTINGS := ECO_ROUTE_REPEATERS=1 ECO_PARTITION_TRUNK=1
 # the second round adds the capture clocks' buffers, splits from 20 um and clock-net clusters
 ECO_ROUTE_SETTINGS_2 := $(ECO_ROUTE_SETTINGS) ECO_SETUP_SKEW=1 ECO_SPLIT_UM=20 ECO_CLOCK_SPLIT_UM=60
@@ -251,7 +251,17 @@ $(TOP)/5_9_eco_patch.odb: $(TOP)/5_8_eco_swap.odb $(TOP)/eco_patch.inputs
 	$(call stage,mezdra_das,flow/tcl/route_detail_eco.tcl,5_9_eco_patch) \
 		ROUTE_SOURCE=5_9_eco_grt ROUTE_RESULT=5_9_eco_patch NUM_CORES=$(ECO_PATCH_CORES)
 
-# The top's trunk report is taken on the database that the final stage reads.
+# The swap stage once more on the last routed ECO, whose repeater on the register tree's root net
+# clocked the tree a few ps earlier (run K2: u_response_slice.spare_valid from +3.6 to -3.6 ps
+# at SS). Swaps keep every wire.
+$(TOP)/5_10_eco_swap.odb: $(TOP)/5_9_eco_patch.odb $(TOP)/eco_swap.inputs
+	$(call stage,mezdra_das,flow/tcl/eco_slew_swap.tcl,5_10_eco_swap) ECO_SWAP_SOURCE=5_9_eco_patch \
+		ECO_SWAP_STEM=5_10_eco_swap ECO_SWAP_STEP=choose
+	$(call stage,mezdra_das,flow/tcl/eco_slew_swap.tcl,5_10_eco_swap_apply) ECO_SWAP_SOURCE=5_9_eco_patch \
+		ECO_SWAP_STEM=5_10_eco_swap ECO_SWAP_STEP=apply
+
+# The top's trunk report is taken on the database that the final stage reads; the swaps after it
+# keep every wire.
 $(TOP)/reports/5_9_clock_layers.rpt: $(TOP)/5_9_eco_patch.odb $(TOP)/clock_layers.inputs
 	$(call stage,mezdra_das,scripts/clock_layers.tcl,5_9_clock_layers) \
 		ODB_FILE=$(TOP)/5_9_eco_patch.odb CLOCK_LAYERS_STEP=report || true
@@ -279,7 +289,7 @@ $(TOP_VIEW_FILES) &: $(TOP)/6_final.odb $(TOP)/views.inputs
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_eco.odb
 .PRECIOUS: $(BUILD)/%/reports/5_2_clock_layers.rpt $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.gds
 .PRECIOUS: $(TOP)/5_4_eco_route.odb $(TOP)/5_5_eco_route.odb $(TOP)/5_6_eco_route.odb
-.PRECIOUS: $(TOP)/5_7_eco_route.odb $(TOP)/5_8_eco_swap.odb $(TOP)/5_9_eco_patch.odb \
+.PRECIOUS: $(TOP)/5_7_eco_route.odb $(TOP)/5_8_eco_swap.odb $(TOP)/5_9_eco_patch.odb $(TOP)/5_10_eco_swap.odb \
 	$(TOP)/reports/5_9_clock_layers.rpt
 
 # CI: the partition through placement
