@@ -340,3 +340,57 @@ The own checks on K2's final (``make -k own-checks``, run again at 04:06 on 2026
    UNIT BENCH PASS
 
 Flat timing finds the same misses as sign-off, 30 setup endpoints at SS and the one hold endpoint at FF, so its verdict fails on real misses of the final top.
+
+The last routed ECO (5_9_eco_patch) and the swaps once more (5_10_eco_swap)
+---------------------------------------------------------------------------
+
+Sign-off's three misses on the final lie on few pins, and each routed round of ``eco_route.tcl`` routes the whole top again from its guides, which moved the worst setup and hold figures by 3 to 6 ps from round to round. ``flow/tcl/eco_patch.tcl`` therefore plans buffers on those pins alone, on the swap stage's database (``5_8_eco_swap``) with its extracted parasitics and each corner's own derates, and takes the wires off only the nets whose pins change and those of the cells beside new ones. ``make`` ran its three steps (extraction, the edits with an incremental global route, the detailed route at 12 threads) between 05:02 and 06:52 on 2026-12-28, at f0ee3fb.
+
+Why each edit:
+
+* Setup: the 30 read-slice registers from ``m_axi_arready`` are clocked at 611 to 615 ps at SS (late derate) through ``clkbuf_leaf_63_core_clk_regs``, against a mean of 644.3 ps over the 13,432 registers on ``core_clk``, and their data path (214 ps) is all SLVT. Sign-off holds the registers at ports within 5% of the period of the mean, so a buffer beside each one's clock pin moves it towards the mean. Their launch paths keep 40 ps or more at SS, and their D pins 28.7 ps or more of hold at FF.
+* Hold: the scan input ``u_fill_route/fill_data[634]`` SI at -0.6 ps at FF has 634 ps of setup room.
+* Slew: ``eco_csplit_312/A`` stands 152.8 um from the register tree's root buffer ``clkbuf_regs_0_core_clk``. At SS the root buffer's output reaches it after 35.1 ps of wire at 112.2 ps of slew, and the buffer takes 47.7 ps more; the 62 registers below it had at least 9.6 ps of slack on either side (hold at FF on a path they launch).
+
+The stage's report (``reports/5_9_eco_patch.rpt``), shortened:
+
+.. code-block:: text
+
+   before: setup -9.0 ps (slow, func); hold 13.6 ps (slow) -0.6 ps (fast), scan_en free
+   BUFx2_ASAP7_75t_L (eco_skew_*) beside one pin, 5 of them: SS 10.2 to 24.1 ps, FF 9.9 to 22.5 ps
+   BUFx2_ASAP7_75t_R (hold*) beside one pin, 400 of them: SS 10.7 to 46.9 ps, FF 10.3 to 43.8 ps
+   clock eco_csplit_312/A: 112.2 ps at SS, 152.8 um from its driver; 62 registers below it, the least slack 9.6 ps: a repeater half way
+   mean clock arrival of the 13432 registers on core_clk: 644.3 ps at SS
+   skew u_read_slice.out_data[35]$_DFFE_PP_: setup -9.0 ps, launch 148.9 ps, hold 68.5 ps (slow) 35.5 ps (fast), clock 613.5 ps (at a port), 1 of 2 buffers in front of its clock pin
+   skew u_response_slice.spare_valid$_SDFF_PP0_: setup 3.6 ps, launch 353.3 ps, hold 72.3 ps (slow) 46.4 ps (fast), clock 632.6 ps (at a port), no room
+   hold u_fill_route/fill_data[634]$_DFFE_PP_/SI: hold -0.6 ps, setup 634.4 ps at SS, 1 buffers in front of it
+   hold u_read_slice.spare_data[26]$_DFFE_PP_/SI: hold -7.5 ps, setup 789.0 ps at SS, 2 buffers in front of it
+   edits: 125 buffers (crep 1 skew 56 hold 68)
+   new cells moved by legalization: at most 2.2 um
+   cells beside new ones: 345; nets whose wires come off: 737
+
+56 registers got a capture-clock buffer (every endpoint under 5 ps at SS that had room, 55 of them in the read slice), and 68 hold buffers went in front of 4 scan inputs under 3 ps at FF and of the scan inputs of the delayed registers, whose hold the stage counts with the buffer's largest delay at FF (22.5 ps). The hold figures of a delayed register's scan input were first left out, since the stage's hold query keeps the worst 1,000 endpoints and those pins lay beyond them; the stage now reads every data pin of a delayed register. With 15 ps of room asked below the repeated clock pin, the stage failed as it must ("62 registers below it, the least slack 9.6 ps, under 15.0 ps"); the room is 8 ps, from the delays above (a repeater of about 27 ps and two wires of a quarter of the delay take about 75 ps where 82.8 ps stood).
+
+The detailed route went through 553, 27, 22, 1, 1 and 0 violations in 47 minutes at 12 threads, and 0 antenna violations. Trunk wire below M6-M7 is 1,559.8 of 12,672.4 um (12.3%; 11.9% after the fourth round). ``scripts/corner_timing.tcl`` and ``scripts/clock_transition.tcl`` on the routed database and its SPEF, in a scratch folder:
+
+.. code-block:: text
+
+   corner_timing: slow  setup      1 endpoints, worst -3.6 ps
+   corner_timing:       -3.6  u_response_slice.spare_valid$_SDFF_PP0_/D
+   corner_timing: slow  hold       0 endpoints, worst none ps
+   corner_timing: fast  hold       0 endpoints, worst none ps
+   corner_timing: pins over the slew limit at the slow corner: 0
+   FAIL clock_transition: mezdra_das slow corner, 13 of 20701 clock-network pins over 50 ps, worst 73.92 ps at eco_csplit_315/A
+   FAIL clock_transition: mezdra_das fast corner, 6 of 20701 clock-network pins over 50 ps, worst 63.79 ps at eco_csplit_315/A
+
+The read slice, the hold misses and ``eco_csplit_312`` are mended, and the repeater's input stands at 61.8 ps. The repeater took load off the root net, so the register tree is clocked a few ps earlier, and ``u_response_slice.spare_valid`` (from ``m_axi_rvalid``), at +3.6 ps before and left without a buffer since its clock would have passed the mean, fell to -3.6 ps. Its path (``input334``, three ``place*`` buffers, a hold buffer in R, an OR3 and an inverter) still had cells with faster flavours, so the chain runs the swap stage once more (``5_10_eco_swap``, at b48eafb):
+
+.. code-block:: text
+
+   before: setup -3.6 ps (slow), hold 6.6 ps (slow) 0.5 ps (fast), 13 pins over 78.0 ps (clock 50.0 ps)
+   setup round 1: 1 endpoints miss at the slow corner, 4 cells on their paths, 4 to a faster flavour
+   after the setup and hold swaps: setup 3.8 ps (slow), hold 6.6 ps (slow) 0.5 ps (fast), 4 cells swapped
+   after: setup -7.3 ps (slow), hold 1.7 ps (slow) -0.7 ps (fast), 12 pins over 78.0 ps (clock 50.0 ps), 9 cells swapped
+   the swaps take setup_slow from -3.6 ps to -7.3 ps, hold_fast from 0.5 ps to -0.7 ps: 5 swaps of clock-network cells undone, leaving 4; now setup 3.8 ps (slow), hold 6.6 ps (slow) 0.5 ps (fast), 13 pins over 78.0 ps (clock 50.0 ps)
+
+So the database that the final stage reads times at setup +3.8 ps at SS and hold +6.6 ps at SS and +0.5 ps at FF with each corner's own derates, with no pin over the slew limit. The five clock drivers' swaps for the 50 ps clock limit (the port buffer, the partitions' trunk and branch buffer, the register tree's root and first branch) would again have moved clock arrivals, and were undone.
