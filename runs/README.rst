@@ -1020,14 +1020,14 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - ``k2_layout_pass.rst``
    * - K2
      - mezdra_das
-     - ``make signoff`` in the build folder of C3, with the mended RTL: final database written, GDS and sign-off runs still running; on the final, with each corner's own derates, 30 setup endpoints and 1 hold endpoint miss; 14 clock-network pins over 50 ps at SS
-     - -9.0 (SS)
+     - ``make signoff`` in the build folder of C3, with the mended RTL, to a first final database (30 setup and 1 hold endpoint missed, F22); then the last routed ECO (125 buffers, incremental route to 0 violations) and the swaps once more, and a new final database, GDS and views; with each corner's own derates no miss; 13 clock-network pins over 50 ps at SS
+     - +3.8 (SS)
      -
-     - -0.6 (FF)
+     - +0.5 (FF)
      - 0
      - 0 (router)
-     - 122,358.1 of cells
-     - 7b16425 to 85c16de (the swap stage of 85c16de)
+     - 122,367.3 (cells and macros)
+     - 7b16425 to b48eafb (the last ECO of f0ee3fb, the second swap stage of b48eafb)
      - ``k2_layout_pass.rst``
    * - F21
      - das_head
@@ -1050,4 +1050,26 @@ One row for each run that decided something. Slack is at the slow corner (SS, 0.
      - 0 (DRC on 312 windows)
      - 11,269.5 of cells
      - d0286da, K2
+     - ``k2_layout_pass.rst``
+   * - F23
+     - das_head
+     - whole sign-off of C3 beside K2's new final: SIGNOFF PASS das_head, 28 checks
+     - +5.76
+     -
+     - +10.1 (FF)
+     -
+     - 0 (DRC on 36 windows)
+     - 6,372.6 of cells
+     - b48eafb, C3
+     - ``k2_layout_pass.rst``
+   * - F24
+     - mezdra_das
+     - whole sign-off of K2's new final top: SIGNOFF PASS mezdra_das, 30 checks; DRC clean on 312 of 1,560 windows, LVS clean, IR drop 0.73%, 458.45 mW
+     - +3.71
+     -
+     - +0.49 (FF)
+     -
+     - 0 (DRC on 312 windows)
+     - 11,278.8 of cells
+     - b48eafb, K2
      - ``k2_layout_pass.rst``

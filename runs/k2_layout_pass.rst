@@ -394,3 +394,65 @@ The read slice, the hold misses and ``eco_csplit_312`` are mended, and the repea
    the swaps take setup_slow from -3.6 ps to -7.3 ps, hold_fast from 0.5 ps to -0.7 ps: 5 swaps of clock-network cells undone, leaving 4; now setup 3.8 ps (slow), hold 6.6 ps (slow) 0.5 ps (fast), 13 pins over 78.0 ps (clock 50.0 ps)
 
 So the database that the final stage reads times at setup +3.8 ps at SS and hold +6.6 ps at SS and +0.5 ps at FF with each corner's own derates, with no pin over the slew limit. The five clock drivers' swaps for the 50 ps clock limit (the port buffer, the partitions' trunk and branch buffer, the register tree's root and first branch) would again have moved clock arrivals, and were undone.
+
+The new final top and its sign-off (F23, F24)
+---------------------------------------------
+
+``make HEAD_VIEW_SOURCE=6_final final-das_head final-mezdra_das`` and ``make views-mezdra_das`` at b48eafb made the final database from ``5_10_eco_swap`` at 07:17 on 2026-12-28, its GDS and the top's views (LEF with 1,023 pins, three Liberty views, the ``func`` and ``shift`` constraints) by 07:34. ``runs/mezdra_das_k2_route.png`` is that final database (``image.tcl`` with ``IMAGE_SOURCE=6_final``). The parts of ``make signoff`` then ran side by side rather than as the one target: ``signoff run signoff/das_head.toml`` and after it ``signoff run signoff/mezdra_das.toml``, beside the own checks that do not read the sign-off folders, and ``make idle-power ir-total`` after both.
+
+F23, the partition (07:34 to 07:53):
+
+.. code-block:: text
+
+   SIGNOFF PASS das_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+F24, the top (07:53 to 08:57):
+
+.. code-block:: text
+
+   SIGNOFF PASS mezdra_das: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures:
+
+.. code-block:: text
+
+   setup/func/SS   0.003714 ns, m_axi_rdata[97] to u_response_slice.out_data[104]$_DFFE_PP_/D
+   output_setup/func/SS 0.010611 ns, u_read_slice.out_data[9]$_DFFE_PP_/QN to m_axi_araddr[4]
+   hold/func/SS    0.006584 ns, u_core_ctrl/status_error_count[1]$_SDFFE_PP0P_/QN to u_cfg_cdc/status_snapshot[65]$_DFFE_PP_/D
+   hold/func/FF    0.000492 ns, u_core_ctrl/cfg_height[41]$_SDFFE_PN0P_/QN to u_collect/slot[1455]$_DFFE_PP_/SI (shift the same)
+   slew/func/SS    0 pins over; worst place39155/A 0.07613 ns (at most 0.08)
+   port_skew/func/SS/core_clk 0.040022 ns (at most 0.04545), mean 0.5883; 0 of 1719 port registers over
+   slew/func/TT (clock pins) 40.261 ps (at most 50); 0 of 13979 pins over
+   ir drop/VDD 0.72043 %, drop/VSS 0.73257 % (at most 1.5)
+   drc: the deck ran on 312 of the die's 1560 windows; 216402 markers lie in 17 rules that stock blocks break too
+   lvs: 0 shorts, 0 of 82156 nets open
+   mutants: 29 of 30 caught, control 20 of 20
+   power 458.45 mW, 79,813 placed cells, 11,278.8 um2 of cells
+
+Hold at FF is +0.49 ps, on a scan input that the ECO did not touch; the flow's own-derate timing read +0.5 ps, and flat timing +0.5 ps.
+
+The own checks on the new final:
+
+.. code-block:: text
+
+   FAIL clock_layers (das_head): trunk wire on M2, M3, M4, outside M5-M6
+   FAIL clock_layers (mezdra_das): trunk wire on M2, M3, M4, M5, outside M6-M7      (1,559.8 of 12,672.4 um, 12.3%)
+   PASS clock_transition: das_head slow corner, 0 of 8732 clock-network pins over 50 ps, worst 45.20 ps
+   PASS clock_transition: das_head fast corner, 0 of 8732 clock-network pins over 50 ps, worst 36.07 ps
+   FAIL clock_transition: mezdra_das slow corner, 13 of 20701 clock-network pins over 50 ps, worst 73.92 ps at eco_csplit_315/A
+   FAIL clock_transition: mezdra_das fast corner, 6 of 20701 clock-network pins over 50 ps, worst 63.79 ps at eco_csplit_315/A
+   reset four-state: PASS
+   scan shift pass: das_head, 4 chains
+   scan shift pass: mezdra_das, 4 chains
+   PASS slvt_share: das_head SLVT 2.2% of 48764 cells; mezdra_das SLVT 3.9% of 79813 cells, limit 32%
+   PASS utilization_channels: widest channel 11.928 um, limit 12 um; spine 56.160 um
+   PASS flat_timing: slow corner, setup WNS 3.7 ps, hold WNS 6.6 ps, 0 setup and 0 hold endpoints over
+   PASS flat_timing: typical corner, setup WNS 130.8 ps, hold WNS 12.5 ps, 0 setup and 0 hold endpoints over
+   PASS flat_timing: fast corner, setup WNS 162.9 ps, hold WNS 0.5 ps, 0 setup and 0 hold endpoints over
+   UNIT BENCH PASS
+   PASS idle_power: das_head idle 2.541 mW is 1.0% of load 261.786 mW; block idle 12.016 mW is 4.2% of load 285.867 mW, limit 15%
+   ir_total: PASS (both levels together at most 2.08% against 3%)
+
+``make flat-timing-bad-input`` on this final (not a scratch netlist) passed, since both bad inputs failed as they must: ``FAIL flat_timing: slow corner, setup WNS -205.3 ps, hold WNS 6.6 ps, 11948 setup and 0 hold endpoints over`` with ``core_clk`` at 700 ps, and ``1 loaded nets without parasitics, such as stream_open$_SDFFE_PN0P_/QN`` with the SPEF short of one net.
+
+So both levels of the current RTL are signed off, and flat timing passes at every corner. The own checks that fail are the two clock trunk layer checks and the top's clock transition, each with its row in ``signoff/pending``.
