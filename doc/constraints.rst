@@ -204,7 +204,7 @@ The partition's clock tree stage makes two changes that the constraints rely on.
 
 Misses that detailed routing leaves are repaired by the scripted stage ``5_3_eco`` (``flow/tcl/eco.tcl``): it extracts the routed database, reads the SDC with the clocks propagated, and steps the cells of failing setup paths and the drivers of pins over the slew limit to a faster threshold voltage. A swap keeps every pin and wire, so no net is routed again. The stage fails if hold ends broken, and a database with nothing to repair passes through unchanged.
 
-At the top, ``5_3_eco`` is followed by a routed ECO of four rounds (``5_4_eco_route`` to ``5_7_eco_route``, ``flow/tcl/eco_route.tcl``) then by threshold-voltage swaps (``5_8_eco_swap``, ``flow/tcl/eco_slew_swap.tcl``) and by a last routed ECO on the few pins that still miss (``5_9_eco_patch``, ``flow/tcl/eco_patch.tcl``). The top's final database is made from that last ECO. Each round times the extracted database, sizes cells for setup, adds delay buffers for hold, puts repeaters on long routed nets and splits clock nets with a slow sink, and then routes the whole top again in detail from its guides. The flow loads the slow and fast corners in one session, where every path carries the slow corner's late derate and the fast corner's early one, so the fast corner's capture clock carries the ageing derate too. The ECO therefore sets each corner's own derates before it picks hold endpoints, reads the room at setup or repairs setup, as sign-off does, and sets the flow's derates again afterwards. The second round also delays the clock of a register whose endpoint still misses setup by one to three small buffers in front of its clock pin, where the register's own launch paths and the hold of its data input leave room. Registers on paths from input ports or to output ports keep their clock, since sign-off holds the registers at ports near the mean arrival. The third round puts repeaters on port nets over the slew limit and takes out an earlier round's hold buffer where a setup path no longer needs it, judged by the load's hold at each corner with its own derates and 10 ps of margin over the buffer's delay. The fourth round picks the setup paths for that step with the slow corner's own derates, as sign-off times setup, and weighs a load's hold at each corner against the buffer's delay at that corner. It also puts hold buffers on a hold path's own pins where the endpoint's data pin has no room, sizes the driver of a net that an earlier round split instead of splitting it again, steps a driver with no bigger size to a faster threshold voltage, and moves an input port along its edge towards its one far load. The swaps then step the cells on the worst path of each endpoint that still misses setup at SS to their next faster flavour, where their outputs keep 10 ps of hold slack at FF, and the cells on the worst path of each endpoint that misses hold at FF to their next slower flavour, where their outputs keep 25 ps of setup slack at SS, each corner with its own derates and the clock network aside. After that they step the driver of every pin over 78 ps at the slow corner, or over 50 ps on the clock network, to its next faster flavour, registers and clock gates aside. A swap keeps every pin and wire, so no new route is needed. If setup or hold ends worse than before and below zero, the stage undoes the swaps of clock-network cells and then, if that is not enough, every swap; it fails only if the database without swaps times worse than before. The last routed ECO plans every edit on the swaps' extracted parasitics with each corner's own derates, and then makes them. A register endpoint that still misses setup at SS gets one or two small buffers beside its clock pin, where its launch paths, its data pins' hold at both corners and, for a register on a path from or to a port, the mean clock arrival of the registers on its clock leave room; sign-off holds the registers at ports within 5% of the period of that mean, and a register clocked before it moves towards it. A data pin that misses hold at either corner, ``scan_en`` free, gets delay buffers in front of it where its setup leaves room, and a clock-network pin over 80 ps at SS far from its driver gets a repeater half way, if the registers below it have the room that the move of their clock takes. Only the nets whose pins change, and those of the cells beside the new ones, lose their wires, and the detailed route routes those alone, so the rest of the top keeps its wires and its timing. ``make corner-timing-mezdra_das`` reports the top's timing the same way.
+At the top, ``5_3_eco`` is followed by a routed ECO of four rounds (``5_4_eco_route`` to ``5_7_eco_route``, ``flow/tcl/eco_route.tcl``) then by threshold-voltage swaps (``5_8_eco_swap``, ``flow/tcl/eco_slew_swap.tcl``) by a last routed ECO on the few pins that still miss (``5_9_eco_patch``, ``flow/tcl/eco_patch.tcl``) and by the swaps once more (``5_10_eco_swap``). The top's final database is made from those last swaps. Each round times the extracted database, sizes cells for setup, adds delay buffers for hold, puts repeaters on long routed nets and splits clock nets with a slow sink, and then routes the whole top again in detail from its guides. The flow loads the slow and fast corners in one session, where every path carries the slow corner's late derate and the fast corner's early one, so the fast corner's capture clock carries the ageing derate too. The ECO therefore sets each corner's own derates before it picks hold endpoints, reads the room at setup or repairs setup, as sign-off does, and sets the flow's derates again afterwards. The second round also delays the clock of a register whose endpoint still misses setup by one to three small buffers in front of its clock pin, where the register's own launch paths and the hold of its data input leave room. Registers on paths from input ports or to output ports keep their clock, since sign-off holds the registers at ports near the mean arrival. The third round puts repeaters on port nets over the slew limit and takes out an earlier round's hold buffer where a setup path no longer needs it, judged by the load's hold at each corner with its own derates and 10 ps of margin over the buffer's delay. The fourth round picks the setup paths for that step with the slow corner's own derates, as sign-off times setup, and weighs a load's hold at each corner against the buffer's delay at that corner. It also puts hold buffers on a hold path's own pins where the endpoint's data pin has no room, sizes the driver of a net that an earlier round split instead of splitting it again, steps a driver with no bigger size to a faster threshold voltage, and moves an input port along its edge towards its one far load. The swaps then step the cells on the worst path of each endpoint that still misses setup at SS to their next faster flavour, where their outputs keep 10 ps of hold slack at FF, and the cells on the worst path of each endpoint that misses hold at FF to their next slower flavour, where their outputs keep 25 ps of setup slack at SS, each corner with its own derates and the clock network aside. After that they step the driver of every pin over 78 ps at the slow corner, or over 50 ps on the clock network, to its next faster flavour, registers and clock gates aside. A swap keeps every pin and wire, so no new route is needed. If setup or hold ends worse than before and below zero, the stage undoes the swaps of clock-network cells and then, if that is not enough, every swap; it fails only if the database without swaps times worse than before. The last routed ECO plans every edit on the swaps' extracted parasitics with each corner's own derates, and then makes them. A register endpoint that still misses setup at SS gets one or two small buffers beside its clock pin, where its launch paths, its data pins' hold at both corners and, for a register on a path from or to a port, the mean clock arrival of the registers on its clock leave room; sign-off holds the registers at ports within 5% of the period of that mean, and a register clocked before it moves towards it. A data pin that misses hold at either corner, ``scan_en`` free, gets delay buffers in front of it where its setup leaves room, and a clock-network pin over 80 ps at SS far from its driver gets a repeater half way, if the registers below it have the room that the move of their clock takes. Only the nets whose pins change, and those of the cells beside the new ones, lose their wires, and the detailed route routes those alone, so the rest of the top keeps its wires and its timing. ``make corner-timing-mezdra_das`` reports the top's timing the same way.
 
 The flow can set ``SCAN_EN_FREE=1`` to leave ``scan_en`` without case analysis. OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so a shift-mode session in the flow leaves every gated register untimed and hold repair misses the chains. With ``scan_en`` free, repair sees the shift paths and the functional paths together. Sign-off never sets this variable.
 

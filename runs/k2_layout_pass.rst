@@ -317,7 +317,7 @@ The two failing checks say:
 
 These are the misses that ``corner_timing.tcl`` read on the final database, to the tenth of a ps: the flow's timing with each corner's own derates agrees with sign-off's. Every other check passed, among them clocks (16 of 16 items; port skew at SS 40.2 ps against 45.45 ps, around a mean arrival of 588.5 ps), lvs, equiv, crossings, DRC (312 of 1,560 windows, 216,378 markers in 17 rules that stock blocks break too, 63 minutes), power (458.36 mW) and ir. The run took about 63 minutes, most of it in DRC.
 
-The own checks on K2's final (``make -k own-checks``, run again at 04:06 on 2026-12-28 in the same build folder, since the session that started them ended first):
+The own checks on K2's final (``make -k own-checks``, run again at 04:06 on 2026-12-28 in the same build folder, since the machine stopped the first run of them before it ended):
 
 .. code-block:: text
 
